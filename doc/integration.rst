@@ -124,8 +124,10 @@ The port budgets are those of *Galana-EXB specification*, section Port
 budgets. Each functional port has a register at its pin with no logic
 between, except ``tx<p>_tready``, which drives the load enable of the
 drain's output registers directly. Write and stream pins lie on the
-outer edge of their partition, on the north die edge for ports 0 to 3
-and the south die edge for ports 4 to 7. The descriptor link, the APB
+outer edge of their partition. The top's write and stream ports stand
+on the north die edge for ports 0 to 3 and the south die edge for ports
+4 to 7, each with a buffer in the 8.1 um strip of rows between the die
+edge and the partition. The descriptor link, the APB
 port, ``core_ready``, the clocks, the resets and the test ports lie on
 the west edge within the spine's height.
 
@@ -155,11 +157,11 @@ power of the logic is taken from the virus run and is not yet known.
 Bumps
 -----
 
-The bumps form an array of 13 columns and 7 rows at a pitch of 50 um,
+The bumps form an array of 14 columns and 7 rows at a pitch of 50 um,
 centred on the die. With the origin at the die's centre, bump ``(i, j)``
-for ``i`` = 0 to 12 and ``j`` = 0 to 6 is centred at ``x = 50(i - 6)`` um
+for ``i`` = 0 to 13 and ``j`` = 0 to 6 is centred at ``x = 50(i - 6.5)`` um
 and ``y = 50(j - 3)`` um. It is VDD where ``i + j`` is even and VSS where
-it is odd, which gives 46 VDD and 45 VSS bumps. Each pad is 20 um square
+it is odd, which gives 49 VDD and 49 VSS bumps. Each pad is 20 um square
 and lies wholly inside the die. ``scripts/bumps.py`` writes the array
 from the die outline and fails on a pad outside it.
 

@@ -745,8 +745,11 @@ The die is a 2:1 rectangle. Four partitions sit north and four south of
 a horizontal spine. Bank ``b`` for ``b`` = 0 to 3 sits north, from west
 to east, and bank ``b + 4`` sits south of it. The south copies are
 mirrored about the x axis. Each partition's inner edge faces the
-spine and its outer edge lies on the die edge. Channels between the
-partition columns are 8 um wide, within the 10 um limit.
+spine, and its outer edge lies 8.1 um (30 cell rows) inside the die
+edge. The strip of rows between them holds the buffer of every write
+and stream port and the hold delay on those nets, because a port that
+stands on a partition pin has neither. Channels between the partition
+columns are 8 um wide, within the 10 um limit.
 
 .. list-table:: Floorplan sizes (estimates)
    :header-rows: 1
@@ -763,9 +766,12 @@ partition columns are 8 um wide, within the 10 um limit.
    * - spine
      - about 96 um high
      - about 2,200 wires at 70% of the M4 and M6 tracks need about 90 um
+   * - edge strips
+     - 8.1 um high
+     - 30 rows of 0.27 um, room for a port buffer and hold delay under each of about 590 pins
    * - die
-     - about 658 x 329 um
-     - 4 x 156 + 3 x 8 + 2 x 5 = 658, and half of that in height
+     - about 690 x 345 um
+     - 4 x 156 + 3 x 8 + 2 x 5 = 658, half of that plus both strips in height, and twice the height in width
 
 The partition's cell area of 2,400 um² is an estimate, and the first
 synthesis replaces it. The width of a partition follows from keeping the
@@ -846,9 +852,10 @@ on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power only.
 Bumps stand on a 50 um array, alternating VDD and VSS along rows and
 columns. The array is centred on the die with all pads wholly inside
 it. Each bump feeds the M9 straps of its rail through a 20 um square pad.
-On the die of 675.54 x 337.77 um this gives 13 columns at x = 37.77 to
-637.77 um and 7 rows at y = 18.885 to 318.885 um, 91 bumps in all. The south-west bump is
-VDD, so there are 46 VDD and 45 VSS bumps.
+The array has as many columns and rows as fit. On the die of
+707.94 x 353.97 um this gives 14 columns at x = 28.97 to 678.97 um and 7
+rows at y = 26.985 to 326.985 um, 98 bumps in all. The south-west bump
+is VDD, so there are 49 VDD and 49 VSS bumps.
 
 The static drop must be 3% of the supply or less on each rail, VDD and
 VSS, at 1.25 times the power of the virus run. Static drop scales with

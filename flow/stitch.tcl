@@ -237,31 +237,9 @@ while {[llength $pending]} {
 }
 puts "scan: scan_en drives its loads through $buffers buffers, at most $widest loads a net"
 
-# the top's ports that stand on the partition pin they feed get no buffer and stay untouched from here on, because the
-# partition buffers them inside and no rows lie under them
-set held {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set pin [$iterm getBBox]
-  set port [$bterm getBBox]
-  set gap [expr {max([$pin xMin] - [$port xMax], [$port xMin] - [$pin xMax], [$pin yMin] - [$port yMax], [$port yMin] - [$pin yMax])}]
-  if {$gap < 2 * $dbu} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-
 # the test controls are constants under the constraints, which would leave their ports and nets unbuffered across the die
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
-puts "scan: [llength $held] ports stand on a partition pin and keep no buffer"
 estimate_parasitics -placement
 repair_design
 read_sdc $::env(SDC_FILE)

@@ -28,6 +28,10 @@ def die_of_def(path):
     sys.exit(f"{path}: no rectangular DIEAREA")
 
 
+def fitting(length):
+    return int((length - PAD) // PITCH) + 1
+
+
 def bumps(die, columns, rows):
     x0, y0, x1, y1 = die
     first_x = (x0 + x1) / 2 - (columns - 1) / 2 * PITCH
@@ -113,8 +117,8 @@ def main():
     outline = parser.add_mutually_exclusive_group(required=True)
     outline.add_argument("--def", dest="def_file", help="DEF whose DIEAREA gives the outline")
     outline.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="outline in um")
-    parser.add_argument("--columns", type=int, default=13)
-    parser.add_argument("--rows", type=int, default=7)
+    parser.add_argument("--columns", type=int, help="default: the most that fit the die")
+    parser.add_argument("--rows", type=int, help="default: the most that fit the die")
     parser.add_argument("--tcl", help="bump list for the grid script")
     parser.add_argument("--toml", help="[power] sources for the sign-off configuration")
     parser.add_argument("--vsrc", nargs=2, action="append", default=[], metavar=("NET", "FILE"),
@@ -123,6 +127,8 @@ def main():
     args = parser.parse_args()
 
     die = die_of_def(args.def_file) if args.def_file else (0.0, 0.0, args.die[0], args.die[1])
+    args.columns = args.columns or fitting(die[2] - die[0])
+    args.rows = args.rows or fitting(die[3] - die[1])
     array = bumps(die, args.columns, args.rows)
     faults = check(die, array)
     for fault in faults:

@@ -11,6 +11,7 @@ PARTITION_OUTER = ("wr_valid", "wr_first", "wr_addr", "wr_data", "tx_")
 TOP_WEST = ("desc_", "core_ready", "apb_", "clk", "pclk", "rst_n", "presetn", "scan_")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOLERANCE = 0.01
+ROW = 0.27
 
 
 def read_settings(path):
@@ -234,8 +235,9 @@ def check_top(layout, settings, sizes, check, stage):
         north = index < 4
         want_orient = "N" if north else "FS"
         check.expect(orient == want_orient, f"partition {index} is {'unmirrored' if north else 'mirrored about the x axis'} ({orient})")
-        edge = die[3] if north else die[1]
-        check.expect(abs((box[3] if north else box[1]) - edge) < TOLERANCE, f"partition {index} has its outer edge on the die edge")
+        strip = int(settings["EDGE_ROWS"]) * ROW
+        gap = die[3] - box[3] if north else box[1] - die[1]
+        check.expect(abs(gap - strip) < TOLERANCE, f"partition {index} has its outer edge {gap:.2f} um from the die edge, {strip:.2f} um planned")
         column = index % 4
         if column and (index - 1) in boxes:
             channel = box[0] - boxes[index - 1][1][2]
@@ -263,17 +265,20 @@ def check_top(layout, settings, sizes, check, stage):
     check.expect(not high, f"no signal wire above M7 ({high})")
 
     pitch, pad = 50.0, 20.0
+    columns = int((width - pad) // pitch) + 1
+    rows = int((height - pad) // pitch) + 1
     outside = 0
-    for i in range(13):
-        for j in range(7):
-            x = width / 2 + pitch * (i - 6)
-            y = height / 2 + pitch * (j - 3)
+    for i in range(columns):
+        for j in range(rows):
+            x = width / 2 + pitch * (i - (columns - 1) / 2)
+            y = height / 2 + pitch * (j - (rows - 1) / 2)
             if x - pad / 2 < die[0] or x + pad / 2 > die[2] or y - pad / 2 < die[1] or y + pad / 2 > die[3]:
                 outside += 1
-    check.expect(outside == 0, f"every bump pad of the centred 13 x 7 array lies inside the die ({outside} outside)")
+    check.expect(outside == 0, f"every bump pad of the centred {columns} x {rows} array lies inside the die ({outside} outside)")
     if stage != "floorplan":
+        count = columns * rows
         on_m9 = [layer for layer in layout["supplies"] if layer == "M9"]
-        check.expect(len(on_m9) == 91 and len(on_m9) == len(layout["supplies"]), f"a supply pin on M9 under each of the 91 bumps ({len(on_m9)} on M9, {len(layout['supplies'])} in all)")
+        check.expect(len(on_m9) == count and len(on_m9) == len(layout["supplies"]), f"a supply pin on M9 under each of the {count} bumps ({len(on_m9)} on M9, {len(layout['supplies'])} in all)")
 
     if stage != "floorplan":
         plain = [c for c in layout["components"] if c[1].startswith("DFFHQN")]

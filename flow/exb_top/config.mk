@@ -6,6 +6,7 @@ SYNTH_BLACKBOXES := exb_bankport
 # floorplan
 CHANNEL := 8
 WEST_MARGIN := 5
+EDGE_ROWS := 30
 MACRO_HALO := 2
 TAP_DISTANCE := 25
 

@@ -17,22 +17,24 @@ set part_h [expr {double([$part getHeight]) / $dbu}]
 set channel $::env(CHANNEL)
 set margin $::env(WEST_MARGIN)
 set row 0.27
-set die_h [expr {$row * ceil((4 * $part_w + 3 * $channel + 2 * $margin) / 2.0 / $row)}]
+set edge [expr {$::env(EDGE_ROWS) * $row}]
+set die_h [expr {$row * ceil((4 * $part_w + 3 * $channel + 2 * $margin) / 2.0 / $row) + 2 * $edge}]
 set die_w [expr {2 * $die_h}]
 set margin [expr {($die_w - 4 * $part_w - 3 * $channel) / 2.0}]
-set spine [expr {$die_h - 2 * $part_h}]
-puts "outline: die $die_w x $die_h um, partitions $part_w x $part_h um, spine $spine um, west margin $margin um"
+set spine [expr {$die_h - 2 * $part_h - 2 * $edge}]
+puts "outline: die $die_w x $die_h um, partitions $part_w x $part_h um, spine $spine um, edge strips $edge um, west margin $margin um"
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die_w $die_h" -core_area "0 0 $die_w $die_h"
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # bank b north and bank b + 4 mirrored south of it, so every inner edge faces the spine
+# the strips of rows between the outer edges and the die edge hold the write and stream ports' buffers and hold delay
 for {set b 0} {$b < 4} {incr b} {
   set x [expr {0.048 * round(($margin + $b * ($part_w + $channel)) / 0.048)}]
-  place_macro -macro_name "g_bp\[$b\].u_bp" -location "$x [expr {$die_h - $part_h}]" -orientation R0 -exact
-  place_macro -macro_name "g_bp\[[expr {$b + 4}]\].u_bp" -location "$x 0" -orientation MX -exact
+  place_macro -macro_name "g_bp\[$b\].u_bp" -location "$x [expr {$die_h - $edge - $part_h}]" -orientation R0 -exact
+  place_macro -macro_name "g_bp\[[expr {$b + 4}]\].u_bp" -location "$x $edge" -orientation MX -exact
 }
 
-# outer-edge ports straight over the partition pins they feed
+# outer-edge ports on the die edge straight across the strip from the partition pins they feed
 foreach port [get_ports {wr* tx*}] {
   set name [get_full_name $port]
   set net [[$block findBTerm $name] getNet]
@@ -56,7 +58,7 @@ foreach pattern {desc_* core_ready apb_* pclk rst_n presetn scan_*} {
   }
 }
 set west [lsort -dictionary -unique $west]
-set low [expr {$part_h + 4.0}]
+set low [expr {$edge + $part_h + 4.0}]
 set step [expr {($spine - 8.0) / [llength $west]}]
 set y [expr {$low + $step / 2}]
 set index 0

@@ -53,7 +53,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions, whose M6 straps are their supply pins, under M7 straps eight times as dense as elsewhere
 # the top routes hardly any signal over them, and the drop reads highest where M7 takes a partition's current
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(BLOCK_NAME) -halo 0
+# the halo keeps the top's own M5 and M6 straps 1 um off the partitions' edge pins and wires
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(BLOCK_NAME) -halo 1.0
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
