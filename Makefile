@@ -35,7 +35,7 @@ export NUM_CORES PLATFORM_DIR SDC_FILE DONT_USE_CELLS TECH_LEF
 export LIB_FILES := $(SLOW_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS)
 export CHANNEL WEST_MARGIN EDGE_ROWS CORE_UTILIZATION WIDTH_EXCESS MACRO_HALO TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
-export BLOCK_NAME BLOCK_LEFS PORT_HOLD_MARGINS
+export BLOCK_NAME BLOCK_LEFS PORT_HOLD_MARGINS PORT_SETUP_DELAYS
 
 .PHONY: synth floorplan grid scan place stitch cts groute route eco final image abstract early check floorplan-check equiv ci-flow clean signoff
 .DELETE_ON_ERROR:
@@ -64,30 +64,30 @@ $(OUT)/2_floorplan.odb: $(OUT)/synth/$(LEVEL).v flow/$(LEVEL)/floorplan.tcl flow
 $(OUT)/3_grid.odb: $(OUT)/2_floorplan.odb flow/$(LEVEL)/grid.tcl $(wildcard flow/$(LEVEL)/bumps.tcl)
 	$(PNR) flow/$(LEVEL)/grid.tcl > $(OUT)/3_grid.log 2>&1
 
-$(OUT)/4_scan.odb: $(OUT)/3_grid.odb flow/scan.tcl
+$(OUT)/4_scan.odb: $(OUT)/3_grid.odb flow/scan.tcl flow/$(LEVEL)/config.mk
 	$(PNR) flow/scan.tcl > $(OUT)/4_scan.log 2>&1
 
-$(OUT)/5_place.odb: $(OUT)/4_scan.odb flow/place.tcl $(SDC_FILE)
+$(OUT)/5_place.odb: $(OUT)/4_scan.odb flow/place.tcl $(SDC_FILE) flow/$(LEVEL)/config.mk
 	$(PNR) flow/place.tcl > $(OUT)/5_place.log 2>&1
 
-$(OUT)/6_stitch.odb: $(OUT)/5_place.odb flow/stitch.tcl
+$(OUT)/6_stitch.odb: $(OUT)/5_place.odb flow/stitch.tcl flow/$(LEVEL)/config.mk
 	$(PNR) flow/stitch.tcl > $(OUT)/6_stitch.log 2>&1
 
 # from the clock tree on, timing and hold repair see the SS and FF corners together
 TWO_CORNERS = LIB_FILES= SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
 
-$(OUT)/7_cts.odb: $(OUT)/6_stitch.odb flow/cts.tcl flow/corners.tcl $(SDC_FILE)
+$(OUT)/7_cts.odb: $(OUT)/6_stitch.odb flow/cts.tcl flow/port_setup.tcl flow/corners.tcl $(SDC_FILE) flow/$(LEVEL)/config.mk
 	$(TWO_CORNERS) $(PNR) flow/cts.tcl > $(OUT)/7_cts.log 2>&1
 
-$(OUT)/8_groute.odb: $(OUT)/7_cts.odb flow/groute.tcl flow/corners.tcl
+$(OUT)/8_groute.odb: $(OUT)/7_cts.odb flow/groute.tcl flow/port_setup.tcl flow/corners.tcl flow/$(LEVEL)/config.mk
 	$(TWO_CORNERS) $(PNR) flow/groute.tcl > $(OUT)/8_groute.log 2>&1
 
-$(OUT)/9_route.odb: $(OUT)/8_groute.odb flow/route.tcl flow/corners.tcl
+$(OUT)/9_route.odb: $(OUT)/8_groute.odb flow/route.tcl flow/corners.tcl flow/$(LEVEL)/config.mk
 	$(TWO_CORNERS) $(PNR) flow/route.tcl > $(OUT)/9_route.log 2>&1
 
 # slew and supply repairs on the routed layout
-$(OUT)/9_eco.odb: $(OUT)/9_route.odb flow/eco.tcl flow/corners.tcl
-	$(TWO_CORNERS) $(PNR) flow/eco.tcl > $(OUT)/9_eco.log 2>&1
+$(OUT)/9_eco.odb: $(OUT)/9_route.odb flow/$(LEVEL)/eco.tcl flow/eco.tcl flow/corners.tcl flow/$(LEVEL)/config.mk
+	$(TWO_CORNERS) $(PNR) flow/$(LEVEL)/eco.tcl > $(OUT)/9_eco.log 2>&1
 
 # fill, the final DEF and netlist, and the GDS merged with the cells' and the blocks' layouts
 $(OUT)/final/$(LEVEL).def: $(OUT)/$(FINAL_FROM).odb flow/final.tcl

@@ -47,6 +47,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 # setup at SS, hold at SS and FF
 repair_design
 repair_timing -setup
+source flow/port_setup.tcl
 report_checks -path_delay min -group_path_count 2000 -format end -slack_max 0 > $out/7_cts.hold_before.rpt
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 

@@ -1,10 +1,3 @@
-source flow/load.tcl
-source flow/corners.tcl
-set ::clock_tree_built 1
-load_checkpoint 9_route
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
 proc wired_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -16,83 +9,135 @@ proc wired_nets {inst} {
   return $nets
 }
 
-# cell locations before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+# the routed wires' own parasitics at both corners, and whether they meet the limits and the margins
+proc extract_round {name setup_margin hold_margin} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::out/9_eco.$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::out/9_eco.$name.spef
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  report_worst_slack -max
+  report_worst_slack -min
+  set clean [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+                   [worst_slack -max] >= $setup_margin && [worst_slack -min] >= $hold_margin}]
+  puts "eco: $name [expr {$clean ? "clean" : "has misses"}]"
+  return $clean
 }
 
-global_route -start_incremental
-
-# slew at SS on the hold buffer chain behind u_write.wr_data_q[168]
-foreach {name cell} {load_slew9815 BUFx2_ASAP7_75t_L load_slew9796 BUFx3_ASAP7_75t_SL} {
-  replace_cell [$block findInst $name] $cell
+proc destroy_wires {nets} {
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
-detailed_placement
-check_placement
 
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+proc route_again {} {
+  global_route -end_incremental
+  detailed_route -output_drc $::out/9_eco.drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit 2400 -verbose 1
+}
+
+# setup misses behind surplus hold delay, which the estimated clock of the earlier stages left on some inputs: each
+# delay cell on a failing path steps down one size, and steps back where hold then misses its margin
+proc trim_hold_delay {setup_margin hold_margin} {
+  set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {![regexp {^(HB\dxp67)_(ASAP7_75t_\w+)$} $master -> size flavour] || ![dict exists $smaller $size]} {
+        continue
+      }
+      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+      replace_cell $db_inst [dict get $smaller $size]_$flavour
+      if {[worst_slack -min] < $hold_margin} {
+        replace_cell $db_inst $master
+        continue
+      }
+      incr count
+      if {[get_property $endpoint slack_max] >= $setup_margin} {
+        break
+      }
+    }
+  }
+  puts "eco: $count delay cells made smaller"
+}
+
+# repairs on the extracted wires, where only new and resized cells move and only their nets are routed again; the
+# port nets are held, so that the port buffers stay while setup repair may take out surplus hold buffers
+proc repair_round {design setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # each repair only where its own figure misses, since the hold repair pads far beyond its margin once called
+  global_route -start_incremental
+  if {$design && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {[worst_slack -max] < $setup_margin} {
+    trim_hold_delay $setup_margin $hold_margin
+  }
+  if {[worst_slack -max] < $setup_margin} {
+    set ports [get_nets -quiet -of_objects [get_ports *]]
+    set_dont_touch $ports
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_touch $ports
+  }
+  if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  }
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  check_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach inst $changed {
     lappend touched {*}[wired_nets $inst]
   }
-}
-foreach name {load_slew9815 load_slew9796} {
-  lappend touched {*}[wired_nets [$block findInst $name]]
-}
-puts "[llength $touched] nets at resized or moved cells"
-
-# the static drop peaks at the staging register files, so their M5 straps are doubled between the existing pairs
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name regfiles_eco -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo 1.0
-add_pdn_stripe -grid regfiles_eco -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.175
-add_pdn_connect -grid regfiles_eco -layers {M4 M5}
-add_pdn_connect -grid regfiles_eco -layers {M5 M6}
-pdngen
-global_connect
-
-# signal wires over the register files are rerouted around the new straps
-set xmin 1e12
-set ymin 1e12
-set xmax 0
-set ymax 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set box [$inst getBBox]
-    set xmin [expr {min($xmin, [$box xMin])}]
-    set ymin [expr {min($ymin, [$box yMin])}]
-    set xmax [expr {max($xmax, [$box xMax])}]
-    set ymax [expr {max($ymax, [$box yMax])}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+      lappend touched {*}[wired_nets $inst]
+    }
   }
+  puts "eco: [llength $changed] new or resized cells, [llength [lsort -unique $touched]] nets routed again"
+  destroy_wires $touched
+  route_again
 }
-set halo [expr {2 * [$block getDbUnitsPerMicron]}]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+
+# rounds until the extracted layout meets slew, capacitance, setup and hold, three at most
+proc repair_rounds {design setup_margin hold_margin} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[extract_round round$round $setup_margin $hold_margin]} {
+      return
+    }
+    repair_round $design $setup_margin $hold_margin
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set box [$wire getBBox]
-  if {[$box xMax] >= $xmin - $halo && [$box xMin] <= $xmax + $halo && [$box yMax] >= $ymin - $halo && [$box yMin] <= $ymax + $halo} {
-    lappend touched $net
-  }
+  extract_round final $setup_margin $hold_margin
 }
-set touched [lsort -unique $touched]
-puts "rerouting [llength $touched] nets"
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-detailed_route -output_drc $out/9_eco.drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit 2400 -verbose 1
-
-check_antennas -report_file $out/9_eco.antenna.rpt
-global_connect
-
-save_checkpoint 9_eco

@@ -25,8 +25,13 @@ global_route -start_incremental
 if {!$top} {
   repair_design -slew_margin 20
   repair_timing -setup
+  source flow/port_setup.tcl
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+if {!$top} {
+  # the weak hold buffers can leave a slow edge behind them
+  repair_design -slew_margin 20
+}
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -26,5 +26,5 @@ BLOCK_LIBS_TT := $(BP_VIEWS)/exb_bankport_TT.lib
 BLOCK_LIBS_FF := $(BP_VIEWS)/exb_bankport_FF.lib
 BLOCK_GDS := $(BUILD)/exb_bankport/final/exb_bankport.gds
 
-# the routed layout goes to fill and views as it is
-FINAL_FROM := 9_route
+# the routed layout takes the ECO stage before fill
+FINAL_FROM := 9_eco
