@@ -168,7 +168,7 @@ signoff:
 	status=0; \
 	signoff run signoff/exb_bankport.toml --out $(BUILD)/signoff/exb_bankport || status=1; \
 	signoff run signoff/exb_top.toml --out $(BUILD)/signoff/exb_top || status=1; \
-	$(MAKE) check-ir-map check-vt check-flat-timing check-scan-flush check-fourstate || status=1; \
+	$(MAKE) check-ir-map check-top-ir check-vt check-flat-timing check-scan-flush check-fourstate || status=1; \
 	exit $$status
 
 # either level from the command line (make bankport-place, make top-floorplan)

@@ -10,9 +10,15 @@ CHECK_SIM := tools/fourstate.sh
 check_layout = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/5_place.def)
 check_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/5_place.v) $(BUILD)/$(1)/synth/$(1).v)
 
-.PHONY: checks check-fourstate check-vt check-ir-map check-flat-timing check-scan-flush check-selftest
+# the layout tool, when this file runs on its own
+NUM_CORES ?= $(CHECK_THREADS)
+ifndef PNR
+include tools/tools.mk
+endif
 
-checks: check-fourstate check-vt check-ir-map check-flat-timing check-scan-flush
+.PHONY: check-top-ir checks check-fourstate check-vt check-ir-map check-flat-timing check-scan-flush check-selftest
+
+checks: check-fourstate check-vt check-ir-map check-top-ir check-flat-timing check-scan-flush
 
 # control outputs after reset, in the RTL and in the netlists with the kit's cell models
 FOURSTATE_NETLISTS ?= $(call check_netlist,exb_bankport) $(call check_netlist,exb_top)
@@ -55,6 +61,26 @@ check-ir-map:
 	    --out $(CHECK_DIR)/ir/$$level/$(IR_TAG) || status=1; \
 	done; \
 	exit $$status
+
+# the top's static drop from its bumps on the routed layout, with each partition at its own sign-off power and the
+# top's cells at an activity of 0.5; the sign-off's power check stops at the top, so this stands in for its figure
+TOP_IR_DIR := $(CHECK_DIR)/top_ir
+TOP_IR_SUPPLY := 0.7
+
+check-top-ir:
+	@mkdir -p $(TOP_IR_DIR)/ir
+	@python3 scripts/bumps.py --def $(BUILD)/exb_top/final/exb_top.def --volts $(TOP_IR_SUPPLY) \
+	  --vsrc VDD $(TOP_IR_DIR)/VDD.vsrc --vsrc VSS $(TOP_IR_DIR)/VSS.vsrc
+	@power=$$(awk -F, '$$1 == "exb_bankport" && $$2 == "power_mw" {print $$3}' runs/signoff.csv); \
+	[ -n "$$power" ] || { echo "top IR: FAIL, no partition power in runs/signoff.csv"; exit 1; }; \
+	echo "top IR: each partition at $$power mW"; \
+	IR_OUT=$(TOP_IR_DIR)/ir IR_LIBS="$(call check_libs,TT) $(BUILD)/exb_bankport/abstract/exb_bankport_TT.lib" \
+	  IR_DB=$(BUILD)/exb_top/final/exb_top.odb IR_SDC=constraints/exb_top.sdc IR_SPEF=$(BUILD)/exb_top/final/exb_top.spef \
+	  IR_PARTITION_MW=$$power IR_VSRC_VDD=$(TOP_IR_DIR)/VDD.vsrc IR_VSRC_VSS=$(TOP_IR_DIR)/VSS.vsrc \
+	  PLATFORM_DIR=$(CHECK_LIB_DIR)/../.. $(PNR) scripts/top_ir.tcl > $(TOP_IR_DIR)/top_ir.log 2>&1 \
+	  || { echo "top IR: FAIL, log in $(TOP_IR_DIR)/top_ir.log"; exit 1; }
+	@python3 scripts/ir_map.py $(TOP_IR_DIR) --name exb_top --limits signoff/exb_top.limits.toml \
+	  --supply $(TOP_IR_SUPPLY) --out $(TOP_IR_DIR)/maps
 
 # flat timing of the unit: setup and hold at SS, hold at FF, and the clock arrival spread
 check_libs = $(wildcard $(foreach group,INVBUF AO OA SIMPLE,$(foreach vt,LVT SLVT,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz))) \

@@ -42,3 +42,37 @@ The late-cell test also measured that one missed start slot needs a
 threshold of 624 bytes for a 9,216-byte packet; 576 to 616 bytes leave a
 gap late in the packet. The interface now states the measured figure; the
 cause of the extra 48 bytes is not traced.
+
+The partition's own draw (``signoff run signoff/exb_bankport.toml``, the
+partition tested where it stands in the top's bench) catches 30 of 30
+and 18 of 20 in control. Its two survivors were traced, and neither can
+be caught by the top's bench, so they stay listed rather than tested:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test at the top catches it
+   * - 91: ``rst_q_n`` stuck at 1 in the reset of ``bist_start_q``
+       (``rtl/exb_bankport.sv`` line 87)
+     - ``bist_start`` is a one-cycle pulse that the core reset clears
+       three register stages before the partition's reset asserts, and
+       the APB crossing's reset handshake holds the next start until
+       after the partition's reset has released. The input that the
+       mutant needs never reaches the partition. A partition-level bench
+       that holds ``bist_start`` through the reset would catch it.
+   * - 109: ``read_hold`` stuck at 1 in the staging read enable
+       (``rtl/egress_drain.sv`` line 40)
+     - the extra read happens only when no entry is held or waiting; its
+       data is discarded, and the entry register loads only after a
+       read of the same address that the original logic makes too. The
+       mutant changes no output at any boundary, so it is equivalent.
+
+A side-by-side simulation of the mutated and the original logic in all
+eight partitions, over all twelve runs from zero, one and random start
+states, showed no output difference after reset for either mutant. The
+comparison was seen to fire on a deliberately broken drain (two output
+differences in the second random run) and, for 91, in a small bench that
+held ``bist_start`` through the partition's reset. These simulations
+were scratch work and are not part of CI.
+

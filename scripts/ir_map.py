@@ -226,7 +226,7 @@ def main():
     if not folder.is_dir():
         fail(name, f"no IR data in {folder}")
     supply, source = find_supply(folder, args.supply)
-    print(f"ir {name}: supply {supply:.3f} V ({'from ' + source if source else 'the slow corner, the run gives none'})")
+    print(f"ir {name}: supply {supply:.3f} V ({'from ' + source if source else 'as given, the run gives none'})")
 
     rails = {}
     for rail in args.rails:
