@@ -99,11 +99,84 @@ proc split_cells {cells index count} {
   return $groups
 }
 
-# a chain may not end on the first stage of a synchronizer, which would then drive a port
+# nets of the synchronized resets, their buffer trees, and the clears that two gates make of them
+proc reset_nets {block} {
+  set found [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match *rst_q* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [list [$iterm getNet] 0]
+        }
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net gates
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [$inst isBlock] || [string match SDFH* $master] || [string match DFF* $master]} {
+        continue
+      }
+      set next [expr {[regexp {^(BUF|INV|HB)} $master] ? $gates : $gates + 1}]
+      if {$next > 2} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [list [$out getNet] $next]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# whether the gate in front of a register's D input takes a reset net, as a synchronous reset does
+proc cleared_by_reset {inst resets} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $resets [[$iterm getNet] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a chain ends on the register that reset clears nearest its end, so that its scan output is known after reset, and
+# never on the first stage of a synchronizer, which would then drive a port
 proc safe_end {chain} {
-  for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
-    if {![string match *sync_q1* [[lindex $chain $last 0] getName]]} {
-      break
+  set count [llength $chain]
+  lassign [lrange [lindex $chain end] 1 2] end_x end_y
+  set last -1
+  set best 1e30
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $chain $index] inst x y
+    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    if {$distance < $best && ![string match *sync_q1* [$inst getName]] && [cleared_by_reset $inst $::resets]} {
+      set last $index
+      set best $distance
+    }
+  }
+  if {$last < 0} {
+    for {set last [expr {$count - 1}]} {$last > 0} {incr last -1} {
+      if {![string match *sync_q1* [[lindex $chain $last 0] getName]]} {
+        break
+      }
     }
   }
   set cell [lindex $chain $last]
@@ -155,6 +228,9 @@ proc stitch {chain in_net out_port} {
   set last [lindex $chain end 0]
   puts [format "scan: %-13s %5d flops, %s to %s" $out_port [llength $chain] [$first getName] [$last getName]]
 }
+
+set resets [reset_nets $block]
+puts "scan: [dict size $resets] reset nets"
 
 # scan flops by clock port, at their placed centres in um
 set by_clock [dict create]

@@ -22,6 +22,23 @@ foreach bump $bumps {
   lappend straps($name) $strap
 }
 
+# the rows on the north and south die edges lie under the M5 ports, where no strap reaches their outer rails, so they
+# go with their taps
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > [$core yMin] && [$box yMax] < [$core yMax]} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+}
+
 # rails, M5 and M6 straps in the spine and channels as in the partitions
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
