@@ -9,8 +9,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 
 # the estimates of the earlier stages put the top's clock latency about 40 ps above the extracted one, so the last
 # setup and hold misses are repaired on the extracted wires; design repair stays off, because over the partitions it
-# buffers some 1,800 nets that no limit asks for
-repair_rounds 0 6 3
+# buffers some 1,800 nets that no limit asks for, and the margins cover the 4 ps of setup and 6 ps of hold by which
+# the sign-off read worse than this extraction
+repair_rounds 0 6 8
 global_connect
 
 save_checkpoint 9_eco
