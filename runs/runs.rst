@@ -101,6 +101,52 @@ standard-cell and macro area reported by the placer.
      - 4,541 cells, 61.7%
      - 29,311
 
+   * - R08 top edge strips and ECO rounds
+     - 995e790
+     - exb_bankport
+     - ECO, GDS, whole sign-off
+     - +73.8
+     - 0
+     - +8.2
+     - 0
+     - 0 (sign-off)
+     - 4,575 cells, 61.9%
+     - 29,884
+   * - R08 top edge strips and ECO rounds
+     - 995e790
+     - exb_top
+     - ECO, GDS, whole sign-off stopped in drc
+     - +4.4
+     - 0
+     - +9.7
+     - 0
+     - 0 (router)
+     - 250,589 die
+     - 36,928 own
+
+   * - R09 top edge rows and chain ends
+     - 1dbbccd
+     - exb_bankport
+     - ECO, GDS, whole sign-off
+     - +58.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (sign-off)
+     - 4,468 cells, 61.3%
+     - 28,269
+   * - R09 top edge rows and chain ends
+     - 1dbbccd
+     - exb_top
+     - ECO, GDS, whole sign-off without drc
+     - +20.1
+     - 0
+     - +5.5
+     - 0
+     - 0 (router); drc not reported
+     - 250,589 die
+     - 40,532 own
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it.
 
@@ -117,3 +163,7 @@ Records
 * ``r06_first_full_pass.rst``: both levels to GDS and their first whole
   sign-off runs.
 * ``r07_partition_eco.rst``: the partition's ECO for slew and IR.
+* ``r08_top_timing.rst``: the top's edge strips for port buffers, the ECO
+  rounds on extracted wires and the partition's port margins.
+* ``r09_edge_rows.rst``: the top's drop at its die-edge rows, the scan
+  chains' ends, and the whole runs of both levels.

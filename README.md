@@ -13,61 +13,77 @@ spine rotator, APB3 registers).
 ![exb_top routed](runs/exb_top_routed.png)
 
 The routed top: four partitions north and four south of the spine, the
-scheduler at the west end and the rotator's multiplexers in its middle
-(run R06).
+scheduler at the west end and the rotator's multiplexers in its middle,
+and the port buffers in the strips between the partitions and the north
+and south die edges (run R09).
 
 ## Targets and results
 
-Figures come from commit 3315f1b (runs R06 and R07) unless a row names
-another run. The RTL is frozen at commit 101ae3e: later RTL changes need a
-reason from a report, a review or a failing test.
+Figures come from the layouts that commit 1dbbccd builds (run R09) unless
+a row names another run. The RTL is frozen at commit 101ae3e: later RTL
+changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +47.6 ps; top -6.6 ps; flat -9.4 ps | R07, R06 |
-| Hold at SS and FF | 0 or more | partition +4.9 ps; top -26.9 ps; flat -27.3 ps | R07, R06 |
-| Clock skew across the hierarchy | 100 ps or less | 35.7 ps at SS, 24.6 ps at FF (flat run) | R06 |
+| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +58.6 ps; top +20.1 ps; flat +10.8 ps | R09 |
+| Hold at SS and FF | 0 or more | partition +3.8 ps; top +5.5 ps; flat +19.3 ps at SS, +3.7 ps at FF | R09 |
+| Clock skew across the hierarchy | 100 ps or less | 47.7 ps at SS, 25.5 ps at FF (flat run) | R09 |
 | Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s | R03, virus run |
 | Minimum-size packets per port | above 297.6 Mpps | 492.7 Mpps | R03, minpkt run |
 | Read slot to slice staged | 8 cycles at most | 7 cycles, asserted in the RTL | bench |
-| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R04, R06 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 and 20, partition 30 and 18 | R04 |
-| Static IR, partition share at the virus power | 0.5% per rail | 0.333% VDD, 0.336% VSS after the ECO (0.505% before) | R07 |
-| Static IR, top share at the virus power | 1.9% per rail | not judged (check stops); 1.81% VDD and 1.98% VSS estimated before routing | R05 |
-| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,889 | R06 |
+| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R09 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 and 20, partition 30 and 18 (two survivors listed in R04) | R09 |
+| Static IR, partition share at the virus power | 0.5% per rail | 0.455% VDD, 0.356% VSS (sign-off) | R09 |
+| Static IR, top share at the virus power | 1.9% per rail | not judged by the sign-off (check stops); 1.259% VDD and 1.127% VSS by the own check, 2.87% before the edge rows were removed | R09, R08 |
+| Static IR, whole at 1.25 times the virus power | 3% per rail | 2.14% VDD, 1.85% VSS from the two shares above | R09 |
+| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,889 | R09 |
 | Top own cells (synthesis) | 17,000 planned, 34,000 ceiling | 18,178 | R01 |
-| Unit placed cells | about 209,000 | 8 x 29,311 + 31,186 = 265,674 after hold repair | R06 |
+| Unit placed cells | about 209,000 | 8 x 28,269 + 40,532 = 266,684 after hold repair | R09 |
 | Partition utilization at the floorplan | 54% | 54.1% | R02 |
-| SLVT share | 28% at most | 0.3% of the unit | check-vt |
+| SLVT share | 28% at most | 2.11% of the unit | check-vt, R09 |
 
 ## What is closed and what is open
 
 The unit is not signed off. The partition `exb_bankport` gives SIGNOFF PASS
-in a whole run at commit bf15c44 (run R07); the top `exb_top` does not,
-and every miss stands in `signoff/pending` with its figure.
+in a whole run on the layout of commit 1dbbccd (run R09, recorded in
+`runs/signoff.csv`). The top `exb_top` is not signed off: its whole
+run on the same layouts passed every check it had reported when this
+was written (timing in all modes and corners, electrical, parasitics,
+clocks, constraints, routing, LVS, bench, coverage, mutants,
+equivalence and crossings), its power and ir checks stop on the locked
+SRAM power table, and its drc check was still running. Every open item
+stands in `signoff/pending` with its figure.
 
 Closed: the specification, the interface and the design review record
 (doc/), the reference model and its cases, the full RTL at `NUM_BANKS` =
 8 (frozen at 101ae3e), the testbench with all twelve runs passing,
 coverage and mutants at both levels, the constraints for the three
-modes, both levels built to GDS by the flow with a scripted ECO stage on
-the partition, and the partition's whole sign-off.
+modes, both levels built to GDS by the flow with a scripted ECO stage at
+each level, the partition's whole sign-off, the top's timing, electrical,
+parasitics, routing and LVS checks, and the project's own checks (flat
+timing and skew, four-state reset, scan flush, SLVT share, the top's drop).
 
 Open, in order of weight:
 
-* The top's 4,720 write and stream ports sit on the partitions' pins at
-  the die edge. They have no port buffer, no wire and no room for hold
-  delay, which fails the top's electrical, parasitics and hold checks.
-  The floorplan needs a strip of rows along the north and south edges.
 * The top's power and IR checks stop with an error, because the locked
-  power table gives SRAM power to macros that sit inside the partitions.
-  The top's IR is therefore only estimated (R05).
-* The top has 123 router markers at its last routing check, most where
-  an M6 supply strap runs 9 nm from the north partitions' edge.
-* The top's last whole run was stopped after LVS, which passed; routing,
-  DRC, clocks and the constraint checks were not reported in it. Its GDS
-  still holds the partition from before the ECO.
-* Flat timing misses setup by 9.4 ps and hold by up to 27.3 ps.
+  power table gives SRAM power to macros that sit inside the partitions
+  and are not macros of the top's layout. This limit misstates where the
+  SRAM power belongs; the partitions' own runs apply it. The top's drop
+  is therefore only the project's own figure (`make check-top-ir`), with
+  the top's cells at an activity of 0.5 in place of the virus run.
+* The top's whole run of R09 had not reported drc, levels and record
+  when this was written, so the top has no row in `runs/signoff.csv`.
+* The partition's mutants 91 and 109 survive: the first needs a BIST
+  start held through the partition's reset, which the top never drives,
+  and the second changes no output. A partition-level bench would catch
+  the first.
+* `make signoff` from a clean checkout was not run end to end in this
+  state; each level was rebuilt from its stages and judged in whole runs.
+* The partition carries about 10,000 delay cells, mostly from the 60 ps
+  hold margin on its write inputs; an input budget from the top's real
+  minimum arrival would save most of them.
+* One missed start slot needs a threshold of 624 bytes for 9,216-byte
+  packets, not the 576 the simple rule suggests; the cause is not traced.
 
 ## Use
 
