@@ -73,23 +73,22 @@ The partition's whole run ``signoff run signoff/exb_bankport.toml
     SIGNOFF PASS exb_bankport: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 The top's whole run ``signoff run signoff/exb_top.toml --record`` on the
-same layouts passed every check that it had reported when this record
-was written, with power and ir open on the locked SRAM power table; its
-drc check had run for over 20 minutes and was still running, so drc,
-levels and record were not reported and no row for the top was
-written:
+same layouts gave SIGNOFF OPEN, with power and ir open on the locked SRAM
+power table and every other check passing, and wrote its row of
+``runs/signoff.csv``. The drc check took about 20 minutes on 512 of the
+die's 2,556 windows:
 
 ::
 
     PASS  parasitics   3 of 3 items passed, 700 s
     PASS  electrical   19 of 19 items passed, 706 s
     PASS  slack        63 of 63 items passed, 710 s
-    PASS  mutants      2 of 2 items passed, 892 s
     OPEN  power        0 of 1 items passed, 1083 s
     PASS  lvs          7 of 7 items passed, 1600 s
-    PASS  clocks       24 of 24 items passed, 2498 s
-    PASS  sdc          30 of 30 items passed, 2511 s
     PASS  routing      6 of 6 items passed, 2931 s
+    PASS  drc          3 of 3 items passed, 3770 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN exb_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Flat timing across the hierarchy (``make check-flat-timing``) and the
 other own checks (``check-fourstate``, ``check-scan-flush``,

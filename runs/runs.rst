@@ -138,12 +138,12 @@ standard-cell and macro area reported by the placer.
    * - R09 top edge rows and chain ends
      - 1dbbccd
      - exb_top
-     - ECO, GDS, whole sign-off without drc
+     - ECO, GDS, whole sign-off (open: power, ir)
      - +20.1
      - 0
      - +5.5
      - 0
-     - 0 (router); drc not reported
+     - 0 (sign-off)
      - 250,589 die
      - 40,532 own
 

@@ -46,13 +46,11 @@ changes need a reason from a report, a review or a failing test.
 
 The unit is not signed off. The partition `exb_bankport` gives SIGNOFF PASS
 in a whole run on the layout of commit 1dbbccd (run R09, recorded in
-`runs/signoff.csv`). The top `exb_top` is not signed off: its whole
-run on the same layouts passed every check it had reported when this
-was written (timing in all modes and corners, electrical, parasitics,
-clocks, constraints, routing, LVS, bench, coverage, mutants,
-equivalence and crossings), its power and ir checks stop on the locked
-SRAM power table, and its drc check was still running. Every open item
-stands in `signoff/pending` with its figure.
+`runs/signoff.csv`). The top `exb_top` gives SIGNOFF OPEN in its whole run
+on the same layouts (run R09, recorded): 27 checks pass, drc and levels
+among them, and only power and ir are open, because they stop on the
+locked SRAM power table. Both open items stand in `signoff/pending` with
+their figures.
 
 Closed: the specification, the interface and the design review record
 (doc/), the reference model and its cases, the full RTL at `NUM_BANKS` =
@@ -71,8 +69,6 @@ Open, in order of weight:
   SRAM power belongs; the partitions' own runs apply it. The top's drop
   is therefore only the project's own figure (`make check-top-ir`), with
   the top's cells at an activity of 0.5 in place of the virus run.
-* The top's whole run of R09 had not reported drc, levels and record
-  when this was written, so the top has no row in `runs/signoff.csv`.
 * The partition's mutants 91 and 109 survive: the first needs a BIST
   start held through the partition's reset, which the top never drives,
   and the second changes no output. A partition-level bench would catch
