@@ -57,8 +57,8 @@ Closed: the specification, the interface and the design review record
 8 (frozen at 101ae3e), the testbench with all twelve runs passing,
 coverage and mutants at both levels, the constraints for the three
 modes, both levels built to GDS by the flow with a scripted ECO stage at
-each level, the partition's whole sign-off, the top's timing, electrical,
-parasitics, routing and LVS checks, and the project's own checks (flat
+each level, the partition's whole sign-off, every check of the top's whole run but
+power and ir, and the project's own checks (flat
 timing and skew, four-state reset, scan flush, SLVT share, the top's drop).
 
 Open, in order of weight:
