@@ -18,6 +18,13 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# the partition alone, in the cases that the unit's bench cannot drive: a BIST start held through the
+# partition's reset, and a BIST run from idle
+[[extra_bench]]
+top = "exb_bankport_tb"
+files = ["tb/exb_bankport_tb.sv"]
+plusargs = ["+test=reset_start", "+test=bist_run"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/exb_bankport.sdc"]
