@@ -189,7 +189,7 @@ ci-model:
 	python3 -m pytest -q tests
 
 ci-function:
-	signoff run signoff/exb_bankport.toml --only lock,design,bench --out $(CI)/exb_bankport
+	signoff run signoff/exb_bankport.toml --only lock,design,bench,coverage,mutants --out $(CI)/exb_bankport
 	signoff run signoff/exb_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/exb_top
 
 # the top is synthesized and judged early against the placed partition's views

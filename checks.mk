@@ -48,6 +48,17 @@ check-vt:
 	@python3 scripts/vt_share.py --limit $(VT_LIMIT) --top exb_top \
 	  exb_top=$(call check_layout,exb_top) exb_bankport=$(call check_layout,exb_bankport)
 
+# delay cells of each routed level, by what their chains feed and what drives them (a report, not a check)
+.PHONY: report-delay-cells
+report-delay-cells:
+	@mkdir -p $(CHECK_DIR)
+	@for level in exb_bankport exb_top; do \
+	  echo "$$level:"; \
+	  DELAY_DB=$(BUILD)/$$level/final/$$level.odb $(PNR) scripts/delay_cells.tcl > $(CHECK_DIR)/delay_cells_$$level.log 2>&1 \
+	    || { echo "delay cells: FAIL, log in $(CHECK_DIR)/delay_cells_$$level.log"; exit 1; }; \
+	  sed -n '/^delay cells:/,$$p' $(CHECK_DIR)/delay_cells_$$level.log; \
+	done
+
 # drop per rail from the sign-off's IR runs, with a map of each; IR_TAG keeps maps apart, such as before and after a fix
 IR_TAG ?= latest
 IR_RUN_exb_bankport ?= $(BUILD)/signoff/exb_bankport
