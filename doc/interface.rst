@@ -407,9 +407,10 @@ cells the packet spans), the first beat leaves only when both hold:
 
 The first condition covers a late cell. A start slot that is missed
 during a packet delays the rest of the packet by 16 cycles, which the
-stream spends as 512 bytes. In the bench a threshold of 624 bytes or
-more carries a 9,216-byte packet over one missed start slot without a
-gap, and 576 does not. A short packet whose last cell is late can still
+stream spends as 512 bytes. A beat staged after the start takes four
+cycles longer to pass the drain than the first beat, so a 9,216-byte
+packet is carried over one missed start slot without a gap only from a
+threshold of 624 bytes. A short packet whose last cell is late can still
 show a gap of a few cycles while that cell's first entry reaches the
 payload buffer, unless the whole packet fits the buffer's start fill. The second covers the
 staging read port, which yields 504 payload bytes for 512 bytes sent,

@@ -309,10 +309,23 @@ bytes, one cell arrives every 16 cycles, and the stream sends 512 bytes
 in that time. The stream thus gains 8 bytes on the fill in each cell,
 and ``C`` bounds the cells that a packet of ``L`` bytes can span. A start
 slot that is missed during a packet costs at least 512 more bytes, which
-only a larger ``T`` can cover. The ``cutthrough`` run measures the real
-cost with one late cell in a 9,216-byte packet: thresholds of 624 bytes
-and more cover it, and 576 to 616 bytes leave a gap late in the packet.
-The cause of the extra 48 bytes has not been traced yet.
+only a larger ``T`` can cover.
+
+The byte count alone understates that cost by four cycles of the drain's
+pipeline. The first beat of a packet is already in the payload buffer
+and leaves two cycles after the ring counts the last held entry. A beat
+whose entry is counted after the start leaves six cycles after its
+count, because it passes the macro read, the entry, decode and pack
+registers, the payload buffer and the output registers. The header word
+of each cell adds a lead of up to five entries of a beat's last entry
+over its beat number. For a 9,216-byte packet one missed slot therefore
+needs the hold to reach ring entry 25 of the packet (16 entries for the
+slot, 4 for the drain and 5 for the header words), which takes a
+threshold of 624 bytes. The ``cutthrough`` run checks 624 to 640 bytes
+without a gap, and a trace at 576 to 616 bytes showed a gap of one or
+two cycles late in the packet (run R10). At thresholds
+below about 216 bytes the second condition sets the start, and hides the
+four cycles.
 
 The second condition covers the staging read port. The drain reads one
 entry a cycle, headers included, and gets 504 payload bytes from the 16
