@@ -74,12 +74,16 @@ check-ir-map:
 	exit $$status
 
 # the top's static drop from its bumps on the routed layout, with each partition at its own sign-off power and the
-# top's cells at an activity of 0.5; the sign-off's power check stops at the top, so this stands in for its figure
+# top's cells at the power of each instance in the top's sign-off run on the virus workload (TOP_IR_POWER= empty puts
+# them at an activity of 0.5 instead); the sign-off's power check stops at the top, so this stands in for its figure
 TOP_IR_DIR := $(CHECK_DIR)/top_ir
 TOP_IR_SUPPLY := 0.7
+TOP_IR_POWER ?= $(BUILD)/signoff/exb_top/power/instances.tsv
 
 check-top-ir:
 	@mkdir -p $(TOP_IR_DIR)/ir
+	@[ -z "$(TOP_IR_POWER)" ] || [ -r "$(TOP_IR_POWER)" ] || \
+	  { echo "top IR: FAIL, no instance power in $(TOP_IR_POWER); run the top's sign-off first"; exit 1; }
 	@python3 scripts/bumps.py --def $(BUILD)/exb_top/final/exb_top.def --volts $(TOP_IR_SUPPLY) \
 	  --vsrc VDD $(TOP_IR_DIR)/VDD.vsrc --vsrc VSS $(TOP_IR_DIR)/VSS.vsrc
 	@power=$$(awk -F, '$$1 == "exb_bankport" && $$2 == "power_mw" {print $$3}' runs/signoff.csv); \
@@ -87,7 +91,7 @@ check-top-ir:
 	echo "top IR: each partition at $$power mW"; \
 	IR_OUT=$(TOP_IR_DIR)/ir IR_LIBS="$(call check_libs,TT) $(BUILD)/exb_bankport/abstract/exb_bankport_TT.lib" \
 	  IR_DB=$(BUILD)/exb_top/final/exb_top.odb IR_SDC=constraints/exb_top.sdc IR_SPEF=$(BUILD)/exb_top/final/exb_top.spef \
-	  IR_PARTITION_MW=$$power IR_VSRC_VDD=$(TOP_IR_DIR)/VDD.vsrc IR_VSRC_VSS=$(TOP_IR_DIR)/VSS.vsrc \
+	  IR_PARTITION_MW=$$power IR_INSTANCE_POWER=$(TOP_IR_POWER) IR_VSRC_VDD=$(TOP_IR_DIR)/VDD.vsrc IR_VSRC_VSS=$(TOP_IR_DIR)/VSS.vsrc \
 	  PLATFORM_DIR=$(CHECK_LIB_DIR)/../.. $(PNR) scripts/top_ir.tcl > $(TOP_IR_DIR)/top_ir.log 2>&1 \
 	  || { echo "top IR: FAIL, log in $(TOP_IR_DIR)/top_ir.log"; exit 1; }
 	@python3 scripts/ir_map.py $(TOP_IR_DIR) --name exb_top --limits signoff/exb_top.limits.toml \
