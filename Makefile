@@ -161,14 +161,15 @@ clean:
 # the project's own checks
 -include checks.mk
 
-# both levels from the RTL to GDS, the sign-off of each, then the project's checks; any failure fails the target
+# both levels from the RTL to GDS, the sign-off of each, then every one of the project's checks even after one fails;
+# any failure fails the target
 signoff:
 	$(MAKE) LEVEL=exb_bankport final abstract image
 	$(MAKE) LEVEL=exb_top final image
 	status=0; \
 	signoff run signoff/exb_bankport.toml --out $(BUILD)/signoff/exb_bankport || status=1; \
 	signoff run signoff/exb_top.toml --out $(BUILD)/signoff/exb_top || status=1; \
-	$(MAKE) check-ir-map check-top-ir check-vt check-flat-timing check-scan-flush check-fourstate || status=1; \
+	$(MAKE) -k check-ir-map check-top-ir check-vt check-flat-timing check-scan-flush check-fourstate || status=1; \
 	exit $$status
 
 # either level from the command line (make bankport-place, make top-floorplan)
