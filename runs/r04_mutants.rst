@@ -76,3 +76,5 @@ differences in the second random run) and, for 91, in a small bench that
 held ``bist_start`` through the partition's reset. These simulations
 were scratch work and are not part of CI.
 
+Mutant 91 is caught since R10, by the partition bench's ``reset_start``
+run, which holds ``bist_start`` through the partition's reset.

@@ -147,6 +147,29 @@ standard-cell and macro area reported by the placer.
      - 250,589 die
      - 40,532 own
 
+   * - R10 clean rebuild by make signoff
+     - 77bd614
+     - exb_bankport
+     - RTL to GDS, whole sign-off
+     - +58.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (sign-off)
+     - 4,468 cells, 61.3%
+     - 28,269
+   * - R10 clean rebuild by make signoff
+     - 77bd614
+     - exb_top
+     - RTL to GDS, whole sign-off (open: power, ir)
+     - +20.1
+     - 0
+     - +5.5
+     - 0
+     - 0 (sign-off)
+     - 250,589 die
+     - 40,532 own
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it.
 
@@ -167,3 +190,6 @@ Records
   rounds on extracted wires and the partition's port margins.
 * ``r09_edge_rows.rst``: the top's drop at its die-edge rows, the scan
   chains' ends, and the whole runs of both levels.
+* ``r10_clean_rebuild.rst``: ``make signoff`` from a fresh clone, the
+  partition's own bench, the top's drop on the virus run's instance
+  power, the start threshold's cause and the delay-cell counts.

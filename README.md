@@ -19,8 +19,9 @@ and south die edges (run R09).
 
 ## Targets and results
 
-Figures come from the layouts that commit 1dbbccd builds (run R09) unless
-a row names another run. The RTL is frozen at commit 101ae3e: later RTL
+Figures come from the layouts that commit 1dbbccd builds (run R09), which
+commit 77bd614 rebuilt unchanged (run R10), unless a row names another
+run. The RTL is frozen at commit 101ae3e: later RTL
 changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
@@ -31,11 +32,11 @@ changes need a reason from a report, a review or a failing test.
 | Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s | R03, virus run |
 | Minimum-size packets per port | above 297.6 Mpps | 492.7 Mpps | R03, minpkt run |
 | Read slot to slice staged | 8 cycles at most | 7 cycles, asserted in the RTL | bench |
-| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R09 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 and 20, partition 30 and 18 (two survivors listed in R04) | R09 |
+| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R10 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 and 20, partition 30 and 19 (the survivor, equivalent, in R04) | R10 |
 | Static IR, partition share at the virus power | 0.5% per rail | 0.455% VDD, 0.356% VSS (sign-off) | R09 |
-| Static IR, top share at the virus power | 1.9% per rail | not judged by the sign-off (check stops); 1.259% VDD and 1.127% VSS by the own check, 2.87% before the edge rows were removed | R09, R08 |
-| Static IR, whole at 1.25 times the virus power | 3% per rail | 2.14% VDD, 1.85% VSS from the two shares above | R09 |
+| Static IR, top share at the virus power | 1.9% per rail | not judged by the sign-off (check stops); 1.329% VDD and 1.238% VSS by the own check on the virus run's instance power, 2.87% before the edge rows were removed | R10, R08 |
+| Static IR, whole at 1.25 times the virus power | 3% per rail | 2.23% VDD, 1.99% VSS from the two shares above | R10 |
 | Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,889 | R09 |
 | Top own cells (synthesis) | 17,000 planned, 34,000 ceiling | 18,178 | R01 |
 | Unit placed cells | about 209,000 | 8 x 28,269 + 40,532 = 266,684 after hold repair | R09 |
@@ -44,22 +45,28 @@ changes need a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-The unit is not signed off. The partition `exb_bankport` gives SIGNOFF PASS
-in a whole run on the layout of commit 1dbbccd (run R09, recorded in
-`runs/signoff.csv`). The top `exb_top` gives SIGNOFF OPEN in its whole run
-on the same layouts (run R09, recorded): 27 checks pass, drc and levels
-among them, and only power and ir are open, because they stop on the
-locked SRAM power table. Both open items stand in `signoff/pending` with
-their figures.
+The unit is not signed off. `make signoff` ran end to end in a fresh
+clone of commit 77bd614 (run R10): it built both levels from the RTL to
+GDS, ran the whole sign-off of each and then every own check. The
+partition `exb_bankport` gives SIGNOFF PASS. The top `exb_top` gives
+SIGNOFF OPEN: 27 checks pass, drc and levels among them, and only power
+and ir are open, because they stop on the locked SRAM power table. Both
+levels' figures match the record in `runs/signoff.csv`, written by the
+whole runs of R09 (commit 1dbbccd), whose layouts R10 rebuilt unchanged.
+In the fresh clone the sign-off's lock check found no locked originals
+to compare and reported itself not applicable; in the R09 runs it
+passed. Of the own checks only the map of the top's sign-off drop fails,
+for the same cause.
 
 Closed: the specification, the interface and the design review record
 (doc/), the reference model and its cases, the full RTL at `NUM_BANKS` =
-8 (frozen at 101ae3e), the testbench with all twelve runs passing,
-coverage and mutants at both levels, the constraints for the three
-modes, both levels built to GDS by the flow with a scripted ECO stage at
-each level, the partition's whole sign-off, every check of the top's whole run but
-power and ir, and the project's own checks (flat
-timing and skew, four-state reset, scan flush, SLVT share, the top's drop).
+8 (frozen at 101ae3e), the unit's testbench with all twelve runs passing
+and the partition's own bench, coverage and mutants at both levels, the
+constraints for the three modes, both levels built to GDS by `make
+signoff` with a scripted ECO stage at each level, the partition's whole
+sign-off, every check of the top's whole run but power and ir, and the
+project's own checks (flat timing and skew, four-state reset, scan
+flush, SLVT share, the top's drop).
 
 Open, in order of weight:
 
@@ -68,18 +75,22 @@ Open, in order of weight:
   and are not macros of the top's layout. This limit misstates where the
   SRAM power belongs; the partitions' own runs apply it. The top's drop
   is therefore only the project's own figure (`make check-top-ir`), with
-  the top's cells at an activity of 0.5 in place of the virus run.
-* The partition's mutants 91 and 109 survive: the first needs a BIST
-  start held through the partition's reset, which the top never drives,
-  and the second changes no output. A partition-level bench would catch
-  the first.
-* `make signoff` from a clean checkout was not run end to end in this
-  state; each level was rebuilt from its stages and judged in whole runs.
-* The partition carries about 10,000 delay cells, mostly from the 60 ps
-  hold margin on its write inputs; an input budget from the top's real
-  minimum arrival would save most of them.
+  each of the top's cells at the power that the top's sign-off run lists
+  for it on the virus workload, and each partition at its own sign-off
+  power. Both items stand in `signoff/pending`.
+* The partition's mutant 109 survives; it changes no output, since the
+  extra staging read that it makes is discarded (R04).
 * One missed start slot needs a threshold of 624 bytes for 9,216-byte
-  packets, not the 576 the simple rule suggests; the cause is not traced.
+  packets, which the bench checks. A trace outside the bench found that
+  other lengths need 616 to 640 bytes (640 at 4,536 bytes); no committed
+  test covers them (R10).
+* The partition carries 7,810 delay cells, half of them on scan links for
+  shift-mode hold, and the top 11,525, two thirds of them on the drain
+  outputs (`make report-delay-cells`, R10). The hold repair at global
+  route over-pads: at the top it inserted 5,037 delay cells for 15
+  endpoints that met hold but fell short of its 5 ps margin. The top's
+  delay cells draw 5.5 mW on the virus run. Neither level's count was
+  reduced.
 
 ## Use
 
@@ -88,13 +99,15 @@ The test command, which CI runs:
     make ci
 
 It runs the model's tests, the sign-off command's function checks at both
-levels (with coverage and mutants at the top), the partition's flow
+levels (with coverage and mutants), the partition's flow
 through placement with its layout checks and equivalence, the sign-off's
 early checks at both levels and the self-test of the project's own checks.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 the sign-off and the own checks. `make bankport-place`, `make top-place`
-and the other stage targets are described in `flow/README.rst`.
+and the other stage targets are described in `flow/README.rst`; `make
+report-delay-cells` counts each routed level's delay cells by what their
+chains feed.
 
 ## Tools
 
