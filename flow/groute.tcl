@@ -27,7 +27,11 @@ if {!$top} {
   repair_timing -setup
   source flow/port_setup.tcl
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# hold pads thousands of paths here for a few endpoints just short of the margin; GROUTE_HOLD_REPAIR = 0 leaves hold to
+# the ECO stage on extracted wires
+if {![info exists ::env(GROUTE_HOLD_REPAIR)] || $::env(GROUTE_HOLD_REPAIR) ne "0"} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+}
 if {!$top} {
   # the weak hold buffers can leave a slow edge behind them
   repair_design -slew_margin 20
