@@ -163,3 +163,44 @@ the repair inserted 5,037 delay cells and reached only +1.76 ps
 51.6 mW on the virus run (the sign-off's instance table), so their share
 of the drop is small. A targeted repair of the few endpoints would save
 most of them; it was not tried.
+
+Two findings after the run
+--------------------------
+
+``make signoff`` and the ``top-*`` targets build the top from a make
+that has read the partition's settings, and the partition's
+``PORT_SETUP_DELAYS`` and ``PORT_HOLD_MARGINS`` reach the top's clock-tree
+stage through the environment. Their port patterns match no port of the
+top, but the stage still runs the extra setup and hold repair passes, so
+``make LEVEL=exb_top final`` called directly builds a different top:
+its clock-tree stage found 143 hold endpoints in place of 160, and its
+DEF differs from the R10 one. The signed layouts are those of ``make
+signoff`` and ``make top-final``. The top's settings should name both
+variables empty; that changes the top's layout and needs a new whole
+run, so it was not done here.
+
+With ``GROUTE_HOLD_REPAIR=0`` the global-route stage leaves hold to the
+ECO stage on extracted wires. Both built by ``make LEVEL=exb_top final``
+from the same partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Delay cells inserted at global route
+     - Delay cells inserted by the ECO
+     - Delay cells in all
+   * - default
+     - 5,188 for 35 endpoints
+     - 186
+     - 11,570
+   * - ``GROUTE_HOLD_REPAIR=0``
+     - none
+     - 1,017 for 34 endpoints
+     - 7,213
+
+On the second layout ``signoff run signoff/exb_top.toml --only
+parasitics,corners,slack,electrical,clocks`` passed all five, with
+setup +19.9 ps and hold +4.4 ps over every mode and corner (R10 default:
++20.1 and +5.5 ps). No whole run has judged that layout, so the default
+stays.

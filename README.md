@@ -89,8 +89,15 @@ Open, in order of weight:
   outputs (`make report-delay-cells`, R10). The hold repair at global
   route over-pads: at the top it inserted 5,037 delay cells for 15
   endpoints that met hold but fell short of its 5 ps margin. The top's
-  delay cells draw 5.5 mW on the virus run. Neither level's count was
-  reduced.
+  delay cells draw 5.5 mW on the virus run. `GROUTE_HOLD_REPAIR=0`
+  leaves hold to the ECO stage and gave a top with 7,213 delay cells
+  whose sign-off timing and clock checks passed (R10); no whole run has judged it,
+  so the default stays.
+* The top's layout depends on how make is called: `make signoff` and the
+  `top-*` targets pass the partition's port margins to the top's
+  clock-tree stage through the environment. They match no top port, but
+  add repair passes, so `make LEVEL=exb_top final` builds a different,
+  unjudged top (R10).
 
 ## Use
 
