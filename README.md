@@ -20,8 +20,9 @@ and south die edges (run R09).
 ## Targets and results
 
 Figures come from the layouts that commit 1dbbccd builds (run R09), which
-commit 77bd614 rebuilt unchanged (run R10), unless a row names another
-run. The RTL is frozen at commit 101ae3e: later RTL
+`make signoff` at commit 77bd614 rebuilt unchanged (run R10), as do the
+stage targets at commit b576346 (the DEF files compare equal), unless a
+row names another run. The RTL is frozen at commit 101ae3e: later RTL
 changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
