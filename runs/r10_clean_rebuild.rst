@@ -36,7 +36,9 @@ it passed in the R09 runs. The failing own check is the map of the top's
 sign-off drop, which has no data while the top's power check stops
 (``signoff/pending``, item ``ir_map``). The maps of the project's own top
 drop check are ``runs/ir/top_r10_virus_VDD.png`` and
-``runs/ir/top_r10_virus_VSS.png``.
+``runs/ir/top_r10_virus_VSS.png``. The layout pictures
+``runs/exb_bankport_routed.png`` and ``runs/exb_top_routed.png`` of R09
+show these layouts too, since the DEF files are equal.
 
 Partition bench
 ---------------

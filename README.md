@@ -15,7 +15,7 @@ spine rotator, APB3 registers).
 The routed top: four partitions north and four south of the spine, the
 scheduler at the west end and the rotator's multiplexers in its middle,
 and the port buffers in the strips between the partitions and the north
-and south die edges (run R09).
+and south die edges (run R09; R10 rebuilt the same layout).
 
 ## Targets and results
 
