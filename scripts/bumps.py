@@ -7,7 +7,10 @@ import sys
 
 PITCH = 50.0
 PAD = 20.0
-STRAP_OFFSETS = (2.5, 8.0)
+# VDD and VSS straps alternate 3.125 um apart, so each pad covers three straps of its own rail
+STRAP_PITCH = 6.25
+VDD_OFFSET = -1.565
+VSS_OFFSET = 1.56
 STRAP_WIDTH = 2.0
 SOURCE_STEP = 2.0
 
@@ -42,8 +45,8 @@ def bumps(die, columns, rows):
             x = round(first_x + column * PITCH, 3)
             y = round(first_y + row * PITCH, 3)
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            side = -1 if net == "VDD" else 1
-            straps = tuple(round(x + side * offset, 3) for offset in STRAP_OFFSETS)
+            offset = VDD_OFFSET if net == "VDD" else VSS_OFFSET
+            straps = tuple(round(x + offset + step * STRAP_PITCH, 3) for step in (-1, 0, 1))
             result.append((column, row, net, x, y, straps))
     return result
 
@@ -78,11 +81,12 @@ def check(die, array):
 
 def write_tcl(path, die, columns, rows, array):
     with open(path, "w") as out:
-        out.write("# from scripts/bumps.py, each bump as column, row, net, x, y and the x of its two straps in um\n")
+        out.write("# from scripts/bumps.py, each bump as column, row, net, x, y and the x of its three straps in um\n")
         out.write(f"set bump_die {{{die[2] - die[0]:g} {die[3] - die[1]:g}}}\n")
         out.write(f"set bump_pitch {PITCH:g}\n")
         out.write(f"set bump_pad {PAD:g}\n")
         out.write(f"set bump_strap_width {STRAP_WIDTH:g}\n")
+        out.write(f"set bump_strap_pitch {STRAP_PITCH:g}\n")
         out.write(f"set bump_columns {columns}\n")
         out.write(f"set bump_rows {rows}\n")
         out.write("set bumps {\n")
@@ -93,7 +97,7 @@ def write_tcl(path, die, columns, rows, array):
 
 def write_toml(path, array):
     with open(path, "w") as out:
-        out.write("# from scripts/bumps.py, each bump feeding its rail's two M9 straps under its 20 um pad\n")
+        out.write("# from scripts/bumps.py, each bump feeding its rail's three M9 straps under its 20 um pad\n")
         out.write("[power]\n")
         for net in ("VDD", "VSS"):
             out.write(f"sources.{net} = [\n")

@@ -16,11 +16,10 @@ set die_h [expr {double([$die dy]) / $dbu}]
 if {abs($die_w - [lindex $bump_die 0]) > 0.001 || abs($die_h - [lindex $bump_die 1]) > 0.001} {
   error "die is $die_w x $die_h um, bumps were written for $bump_die: run scripts/bumps.py again"
 }
-array set straps {VDD {} VSS {} VDD_1 {} VSS_1 {}}
+array set straps {VDD {} VSS {}}
 foreach bump $bumps {
-  lassign $bump column row name x y pair
-  lappend straps($name) [lindex $pair 0]
-  lappend straps(${name}_1) [lindex $pair 1]
+  lassign $bump column row name x y under
+  lappend straps($name) {*}$under
 }
 
 # the rows on the north and south die edges lie under the M5 ports, where no strap reaches their outer rails, so they
@@ -51,23 +50,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
-# M9 in pairs under each bump column, VDD west and VSS east of its centre, and again halfway between the columns, so
-# every 25 um; two straps of a rail under each pad, at the layer's widest, take the bump's current where it crowds at
-# the pad's edges. The default first strap is ground, so each rail gets straps of its own to stay under its own bumps.
-set half_pitch [expr {$bump_pitch / 2.0}]
-foreach name {VDD VDD_1 VSS VSS_1} {
-  set net [lindex [split $name _] 0]
-  set first [lindex [lsort -real $straps($name)] 0]
-  while {$first - $half_pitch - $bump_strap_width / 2.0 >= 1.0} {
-    set first [expr {$first - $half_pitch}]
-  }
-  while {$first - $bump_strap_width / 2.0 < 1.0} {
-    set first [expr {$first + $half_pitch}]
-  }
-  set count [expr {int(floor(($die_w - 1.0 - $bump_strap_width / 2.0 - $first) / $half_pitch)) + 1}]
-  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -pitch $half_pitch -offset $first \
-    -number_of_straps $count -nets $net
+# M9 over the whole die, VSS and VDD alternating at the layer's widest, on a pitch that divides the bump pitch, so
+# that every pad covers three straps of its own rail. The drop reads highest at the partitions' centre lines, where
+# M9 carries the current from the M8 straps towards the bump rows. Both rails go in one stripe, ground first: the
+# grid generator dropped every strap of a second stripe 1.125 um from the first's.
+set first [lindex [lsort -real $straps(VSS)] 0]
+while {$first - $bump_strap_pitch - $bump_strap_width / 2.0 >= 1.0} {
+  set first [expr {$first - $bump_strap_pitch}]
 }
+set spacing [expr {$bump_strap_pitch / 2.0 - $bump_strap_width}]
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $spacing -pitch $bump_strap_pitch -offset $first
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -86,7 +78,7 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen -dont_add_pins
 
-# a supply pin on each of its rail's two M9 straps under each bump pad
+# a supply pin on each of its rail's three M9 straps under each bump pad
 set m9 [[[ord::get_db] getTech] findLayer M9]
 foreach {name type} {VDD POWER VSS GROUND} {
   if {[$block findBTerm $name] eq "NULL"} {
@@ -97,8 +89,8 @@ foreach {name type} {VDD POWER VSS GROUND} {
 }
 set half [expr {$bump_strap_width / 2.0}]
 foreach bump $bumps {
-  lassign $bump column row name x y pair
-  foreach strap $pair {
+  lassign $bump column row name x y under
+  foreach strap $under {
     set bpin [odb::dbBPin_create [$block findBTerm $name]]
     odb::dbBox_create $bpin $m9 [expr {round(($strap - $half) * $dbu)}] [expr {round(($y - $bump_pad / 2.0) * $dbu)}] \
       [expr {round(($strap + $half) * $dbu)}] [expr {round(($y + $bump_pad / 2.0) * $dbu)}]
