@@ -83,7 +83,9 @@ def read_def(path):
             if not match or "+ SPECIAL" in entry:
                 continue
             if "+ USE POWER" in entry or "+ USE GROUND" in entry:
-                supplies.extend(re.findall(r"\+ LAYER (\S+) ", entry))
+                net = re.search(r"\+ NET (\S+)", entry).group(1)
+                for layer, x, y in re.findall(r"\+ LAYER (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry, re.S):
+                    supplies.append((net, layer, float(x) / units, float(y) / units))
                 continue
             layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
             place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry)
@@ -268,17 +270,23 @@ def check_top(layout, settings, sizes, check, stage):
     columns = int((width - pad) // pitch) + 1
     rows = int((height - pad) // pitch) + 1
     outside = 0
+    pads = []
     for i in range(columns):
         for j in range(rows):
             x = width / 2 + pitch * (i - (columns - 1) / 2)
             y = height / 2 + pitch * (j - (rows - 1) / 2)
+            pads.append(("VDD" if (i + j) % 2 == 0 else "VSS", x, y))
             if x - pad / 2 < die[0] or x + pad / 2 > die[2] or y - pad / 2 < die[1] or y + pad / 2 > die[3]:
                 outside += 1
     check.expect(outside == 0, f"every bump pad of the centred {columns} x {rows} array lies inside the die ({outside} outside)")
     if stage != "floorplan":
-        count = columns * rows
-        on_m9 = [layer for layer in layout["supplies"] if layer == "M9"]
-        check.expect(len(on_m9) == count and len(on_m9) == len(layout["supplies"]), f"a supply pin on M9 under each of the {count} bumps ({len(on_m9)} on M9, {len(layout['supplies'])} in all)")
+        def under(pin, bump):
+            return pin[0] == bump[0] and abs(pin[2] - bump[1]) < pad / 2 and abs(pin[3] - bump[2]) < 0.01
+        bare = [bump for bump in pads if not any(under(pin, bump) for pin in layout["supplies"] if pin[1] == "M9")]
+        stray = [pin for pin in layout["supplies"] if pin[1] != "M9" or not any(under(pin, bump) for bump in pads)]
+        check.expect(not bare and not stray and layout["supplies"],
+                     f"supply pins on M9 under every one of the {len(pads)} bumps and of its rail, and nowhere else "
+                     f"({len(layout['supplies'])} pins, {len(bare)} bumps without one, {len(stray)} elsewhere)")
 
     if stage != "floorplan":
         plain = [c for c in layout["components"] if c[1].startswith("DFFHQN")]
