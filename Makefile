@@ -224,13 +224,15 @@ clean:
 
 # both levels from the RTL to GDS and their views, the sign-off of each, which writes its figures into
 # runs/signoff.csv, then every one of the project's checks even after one fails; any failure fails the target
+# (SIGNOFF_FLAGS="--record --release" for a release, which allows no open item)
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) LEVEL=exb_bankport final abstract image
 	$(MAKE) LEVEL=exb_top final image
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/exb_bankport.toml --record --out $(BUILD)/signoff/exb_bankport || status=1; \
-	signoff run signoff/exb_top.toml --record --out $(BUILD)/signoff/exb_top || status=1; \
+	signoff run signoff/exb_bankport.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exb_bankport || status=1; \
+	signoff run signoff/exb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exb_top || status=1; \
 	$(MAKE) -k check-ir-map check-top-ir check-vt check-flat-timing check-scan-flush check-fourstate views-check || status=1; \
 	exit $$status
 
