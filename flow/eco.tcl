@@ -115,18 +115,39 @@ proc pad_hold {setup_margin hold_margin} {
         incr ::hold_cells
         set cell [odb::dbInst_create $block $master "hold_eco_$::hold_cells"]
         set wire [odb::dbNet_create $block "net_hold_eco_$::hold_cells"]
-        $term disconnect
-        $term connect $wire
-        [$cell findITerm A] connect $net
-        [$cell findITerm Y] connect $wire
+        # an output port keeps its net, since the netlist names that net after the port, and its driver moves to the
+        # new net; moving the port instead gave the new cell's input and output one name in the netlist
+        if {$port} {
+          set drivers [$net getITerms]
+          foreach iterm $drivers {
+            $iterm disconnect
+            $iterm connect $wire
+          }
+          [$cell findITerm A] connect $wire
+          [$cell findITerm Y] connect $net
+        } else {
+          $term disconnect
+          $term connect $wire
+          [$cell findITerm A] connect $net
+          [$cell findITerm Y] connect $wire
+        }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
         if {[get_property [expr {$port ? [get_ports $name] : [get_pins $name]}] slack_max] >= $setup_margin} {
           set placed 1
           break
         }
-        $term disconnect
-        $term connect $net
+        if {$port} {
+          [$cell findITerm A] disconnect
+          [$cell findITerm Y] disconnect
+          foreach iterm $drivers {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        } else {
+          $term disconnect
+          $term connect $net
+        }
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $wire
       }
