@@ -224,7 +224,8 @@ clean:
 
 # both levels from the RTL to GDS and their views, the sign-off of each, which writes its figures into
 # runs/signoff.csv, then every one of the project's checks even after one fails; any failure fails the target
-# (SIGNOFF_FLAGS="--record --release" for a release, which allows no open item)
+# (SIGNOFF_FLAGS=--release for a release, which allows no open item and holds the figures to the committed record;
+# the sign-off refuses --record with it)
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) LEVEL=exb_bankport final abstract image
