@@ -190,10 +190,10 @@ specification*. A run named in the last column is a testbench run
        bumps 50 um apart. The project's own estimate had read 1.33% with
        the extraction rules' far lower M8 and M9 resistance.
      - high
-     - Two 2 um M9 straps of each rail under every pad, repeating every
-       25 um, bring the drop to 2.11% and 2.24%. M8 is at its width and
-       spacing limits and M9 at its width limit. One more M9 strap of each
-       rail every 50 um and 0.6 um M7 straps over the partitions read
-       1.96% on VDD and 2.11% on VSS in a trial build, still over the
-       share, and were not adopted. The miss is open.
-     - top IR in the sign-off (runs R12 and R13)
+     - Two 2 um M9 straps of each rail under every pad, every 25 um,
+       brought the drop to 2.11% and 2.24% (R13). M9 now covers the whole
+       die with 2 um straps of the two rails in turn at a 6.25 um pitch,
+       which divides the bump pitch, so every pad covers three straps of
+       its rail: 1.73% on VDD and 1.85% on VSS, and 2.78% and 2.80% for the
+       unit at 1.25 times the virus power.
+     - top IR in the sign-off (runs R12, R13, R14a and R14)

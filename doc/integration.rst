@@ -9,10 +9,12 @@ defined in *Galana-EXB interface*, and its structure in *Galana-EXB
 specification*. The chip needs only the top's views. The partition's
 views serve flat timing and checks of the whole block.
 
-Every figure below was measured on the layouts of run R10 or of the
-release run R13, as each row or table says. The two have the same
-outline, pins, bumps and scan chains; R13 changed the hold padding, the
-partition's port budgets and the top's M9 straps. ``make
+Every figure below was measured on the layouts of run R10, R13 or of
+the release run R14, as each row or table says. The three have the same
+outline, pins, bumps and scan chains. R13 changed the hold padding, the
+partition's port budgets and the top's M9 straps, and R14 the top's M9
+straps and supply pins again; R14's partition equals R13's and its top
+differs only in M9, the bump pins and a few hold cells. ``make
 report-integration`` prints the figures that depend on the layout
 (outline, pins, clock pins and supply pins) from each level's final
 database, so that they can be read again on a later layout.
@@ -412,19 +414,20 @@ writes it for the grid and for the sign-off's sources.
      - Layer
      - Pin under bump (i, j)
    * - ``VDD``
-     - 98, 2 x 20 um, two under each VDD bump
+     - 147, 2 x 20 um, three under each VDD bump
      - M9
-     - centred at (x - 8, y) and (x - 2.5, y) on VDD straps
+     - centred at (x - 7.815, y), (x - 1.565, y) and (x + 4.685, y) on VDD straps
    * - ``VSS``
-     - 98, 2 x 20 um, two under each VSS bump
+     - 147, 2 x 20 um, three under each VSS bump
      - M9
-     - centred at (x + 2.5, y) and (x + 8, y) on VSS straps
+     - centred at (x - 4.69, y), (x + 1.56, y) and (x + 7.81, y) on VSS straps
 
-The M9 straps are 2 um wide and run north to south, VDD at
-x = 20.97 + 25 k um and 26.47 + 25 k um and VSS at x = 6.47 + 25 k um and
-11.97 + 25 k um for k = 0 to 27. A 20 um pad therefore covers two straps
-of each rail. Each pad must be joined to the block only through vias onto
-the pins of its own rail, never by metal on M9.
+The M9 straps are 2 um wide and run north to south across the whole die,
+VSS and VDD in turn 3.125 um apart: VSS at x = 5.53 + 6.25 k um for
+k = 0 to 112 and VDD at x = 8.655 + 6.25 k um for k = 0 to 111. Since
+6.25 um divides the bump pitch, a 20 um pad covers three straps of each
+rail. Each pad must be joined to the block only through vias onto the
+pins of its own rail, never by metal on M9.
 
 The static drop limit is 3% of the 0.7 V supply on each rail at 1.25
 times the power of the virus run, from the bumps to the cells. The block
@@ -443,25 +446,25 @@ pads is the chip's.
    * - top, from the bump pins to the partition pins and the spine's cells
      - 1.9% (13.3 mV)
      - 2.375%
-     - 2.110% VDD, 2.239% VSS (sign-off, R13), over the share
+     - 1.730% VDD, 1.848% VSS (sign-off, R14)
    * - partition, from its M6 pins to its cells
      - 0.5% (3.5 mV)
      - 0.625%
-     - 0.494% VDD, 0.391% VSS (sign-off, R13)
+     - 0.494% VDD, 0.391% VSS (sign-off, R14)
    * - block
      - 2.4% (16.8 mV)
      - 3% (21 mV)
-     - 2.604% VDD, 2.630% VSS, which is 3.26% and 3.29% at 1.25 times, over the limit
+     - 2.224% VDD, 2.239% VSS, which is 2.78% and 2.80% at 1.25 times
 
 The drop analyses hold every VDD bump at 0.7 V and every VSS bump at 0 V.
 At the virus run the block draws 721.2 mW (83.96 mW in each partition and
-49.5 mW in the top's own cells, R13), which is 1.03 A on each rail, or
+49.5 mW in the top's own cells, R14), which is 1.03 A on each rail, or
 21 mA a bump on average. At 1.25 times that is 1.29 A and 26 mA a bump.
 The constraints time the block with the libraries' own voltages (0.63 V
 at SS, 0.7 V at TT, 0.77 V at FF) and no drop. At the slow corner the
 chip must therefore hold every VDD bump above every VSS bump by 0.63 V
 plus the block's drop on both rails, which is 0.672 V at the limit and
-0.676 V at the measured drop, both at 1.25 times the virus power.
+0.669 V at the measured drop, both at 1.25 times the virus power.
 
 Test
 ----
@@ -592,9 +595,6 @@ are empty.
 Open items
 ----------
 
-* The top's drop is over its 1.9% share and the block's over 3% at 1.25
-  times the virus power (R13). The chip must not count on the block's
-  share of the IR budget until that is closed.
 * The TT insertion delays, the partition clock pins and ``pclk`` were
   measured on the R10 layouts. Flat timing at TT was run for these notes
   only; the sign-off and ``make check-flat-timing`` judge SS and FF.

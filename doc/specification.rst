@@ -1012,9 +1012,10 @@ on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power only.
 
 Bumps stand on a 50 um array, alternating VDD and VSS along rows and
 columns. The array is centred on the die with all pads wholly inside
-it. Each bump feeds the M9 straps of its rail through a 20 um square pad,
-which covers two 2 um straps of each rail. The straps repeat every 25 um,
-so that the bump's current leaves the pad on two straps of its rail.
+it. Each bump feeds the M9 straps of its rail through a 20 um square pad.
+M9 carries 2 um straps of the two rails in turn, 3.125 um apart, over the
+whole die. Their pitch of 6.25 um divides the bump pitch, so every pad
+covers three straps of its own rail.
 The array has as many columns and rows as fit. On the die of
 707.94 x 353.97 um this gives 14 columns at x = 28.97 to 678.97 um and 7
 rows at y = 26.985 to 326.985 um, 98 bumps in all. The south-west bump
@@ -1109,7 +1110,7 @@ Drop at sign-off
 ~~~~~~~~~~~~~~~~
 
 The sign-off's static drop on the virus run, with each partition counted
-at the top at 85 mW, rounded up from its own run's 83.96 mW (run R13):
+at the top at 85 mW, rounded up from its own run's 83.96 mW (run R14):
 
 .. list-table::
    :header-rows: 1
@@ -1126,20 +1127,24 @@ at the top at 85 mW, rounded up from its own run's 83.96 mW (run R13):
      - 0.5%
    * - top, to the partitions' pins
      - 49.5 mW own, 729.5 mW with the partitions
-     - 2.110%
-     - 2.239%
+     - 1.730%
+     - 1.848%
      - 1.9%
    * - unit, sum at 1.25 times the virus power
      - 721.2 mW, 901.5 mW at 1.25 times
-     - 3.26%
-     - 3.29%
+     - 2.78%
+     - 2.80%
      - 3%
 
-The top misses its share and the unit misses 3%. The worst nodes are the
-partitions' supply pins between bumps, about 40 um inside the inner edge,
-where each partition draws 4.4 W/mm² through M7 to M9 at 0.401 ohm a
-square. M8 is at its width and spacing limits, and M9 at its width
-limit.
+Both levels are within their shares, and the unit within 3% on both
+rails. The sign-off feeds each partition's current into the middles of
+its M6 supply pins, which lie on the partition's north-south centre
+line, so the top's worst nodes are on the centre lines that stand
+farthest from a bump column of their rail: 22.6 um from the nearest
+column in ``g_bp[0]`` and ``g_bp[4]`` on VDD and ``g_bp[3]`` and
+``g_bp[7]`` on VSS. Each partition draws 4.4 W/mm² there through M7 to
+M9 at 0.401 ohm a square. M7 over the partitions, M8 and M9 are at or
+near their width and spacing limits.
 
 .. list-table:: Hot spots and fixes
    :header-rows: 1
@@ -1167,15 +1172,22 @@ limit.
      - a bump's current crowding into one 1.6 um M9 strap of its rail at the pad's edges
      - two 2 um M9 straps of each rail under every pad, every 25 um
      - 2.597%, 2.625% (R12, sign-off on the R10 layout)
-     - 2.110%, 2.239% (R13), not cleared
+     - 2.110%, 2.239% (R13)
+   * - top
+     - the centre lines of the partitions 22.6 um from a bump column of the rail
+     - a strap gap: each rail had M9 straps only every 25 um, 16% of the layer, so a partition's current ran from its centre line to the bumps on few M9 straps and long M8 runs
+     - M9 over the whole die, both rails in turn at a 6.25 um pitch, 32% of the layer a rail and three straps of the rail under every pad
+     - 2.110%, 2.239% (R13)
+     - 1.730%, 1.848% (R14)
 
 The register files' straps took M5 tracks over them: straps cover 32.0%
 of their area after the fix against 16.0% before, and signal wires 2.4%
 of the M5 tracks against 6.5% (R13, ``make report-strap-tracks``). The
 other fixes took no signal tracks, since the top routes no signal on M8
-and M9. The maps are in ``runs/ir/``: ``bankport_signoff_*`` (R06) and
-``bankport_r13_signoff_*`` for the partition, ``top_r10_signoff_*`` and
-``top_r13_signoff_*`` for the top.
+and M9. The maps are in ``runs/ir/``: ``bankport_signoff_*`` (R06, before
+the fixes) and ``bankport_r14_signoff_*`` (after) for the partition, and
+``top_r10_signoff_*`` (before), ``top_r13_signoff_*`` and
+``top_r14_signoff_*`` (after) for the top.
 
 Sign-off
 --------
