@@ -235,9 +235,65 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,546 own
+   * - R14a trial, M9 over the whole die on R13's partition
+     - 6a9cee7
+     - exb_top
+     - grid to GDS, power and ir only (1.73% and 1.85%)
+     - +11.4 (flow)
+     - 
+     - +8.1 (flow)
+     - 
+     - 
+     - 
+     - 33,546 own
+   * - R14b trial, also the partition's M6 straps at 2.7 um
+     - 6a9cee7 and a trial grid
+     - exb_bankport
+     - grid to GDS, whole sign-off (failed: record, wire length 3.4% over)
+     - +44.8
+     - 0
+     - +4.6
+     - 
+     - 0 (sign-off)
+     - 4,185.4 cells
+     - 
+   * - R14b trial
+     - 6a9cee7 and a trial grid
+     - exb_top
+     - grid to GDS, equiv, gatesim, power (failed: core_ready, ECO fault; mended in 360aef2)
+     - +7.2 (flow)
+     - 
+     - +8.8 (flow)
+     - 
+     - 
+     - 
+     - 
+   * - R14 release 1.0, make signoff and --release
+     - 1130bcc
+     - exb_bankport
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS
+     - +45.4
+     - 0
+     - +3.4
+     - 0
+     - 0 (sign-off)
+     - 4,187.6 cells
+     - 23,397
+   * - R14 release 1.0, make signoff and --release
+     - 1130bcc
+     - exb_top
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS (ir 1.73% and 1.85%)
+     - +11.7
+     - 0
+     - +8.0
+     - 0
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,546 own
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
-run, and the sign-off's record check holds later runs to it.
+run, and the sign-off's record check holds later runs to it. It holds
+R13's figures, which R14's release runs matched within the check's 2%.
 
 Records
 -------
@@ -265,3 +321,6 @@ Records
   M9 fix, and the closing attempt it stopped.
 * ``r13_release.rst``: ``make signoff`` from a fresh clone beside the
   checkout: the partition signed off, the top open on its drop.
+* ``r14_release.rst``: the top's M9 over the whole die, two trials, the
+  ECO's fault at an output port, and the release run with both levels
+  signed off.

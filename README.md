@@ -15,84 +15,69 @@ spine rotator, APB3 registers).
 The routed top: four partitions north and four south of the spine, the
 scheduler at the west end and the rotator's multiplexers in its middle,
 and the port buffers in the strips between the partitions and the north
-and south die edges (run R13).
+and south die edges (run R14; the picture leaves the supply straps out).
 
 ## Targets and results
 
-Figures come from run R13, `make signoff` in a fresh clone of commit
-aeee108 beside the checkout, from an empty build folder, unless a row
-names another run. Later commits change the documentation, the records,
-the tools' notes and the floorplan check's test of the level.
-The RTL is frozen at commit 101ae3e.
+Release 1.0 is commit 1130bcc. Figures come from its release run R14,
+`make signoff` in a fresh clone beside the checkout, from an empty build
+folder, with each level's sign-off run with `--release` on that build,
+unless a row names another run. The RTL is frozen at commit 101ae3e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +45.4 ps; top +11.9 ps; flat +6.3 ps | R13 |
-| Hold at SS and FF | 0 or more | partition +5.2 ps at SS, +3.4 ps at FF; top +24.0 ps at SS, +8.0 ps at FF; flat +15.4 ps at SS, +6.3 ps at FF | R13 |
-| Clock skew across the hierarchy | 100 ps or less | 36.2 ps at SS, 25.8 ps at FF (flat run); mean arrivals of the two levels' registers 3.2 ps at SS and 2.9 ps at FF apart | R13 |
-| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R13 |
+| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +45.4 ps; top +11.7 ps; flat +7.4 ps | R14 |
+| Hold at SS and FF | 0 or more | partition +5.2 ps at SS, +3.4 ps at FF; top +24.0 ps at SS, +8.0 ps at FF; flat +15.4 ps at SS, +6.3 ps at FF | R14 |
+| Clock skew across the hierarchy | 100 ps or less | 36.2 ps at SS, 25.8 ps at FF (flat run); mean arrivals of the two levels' registers 3.4 ps at SS and 3.0 ps at FF apart | R14 |
+| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R14 |
 | Minimum-size packets per port | above 297.6 Mpps | 492.7 Mpps | R03, minpkt run |
 | Read slot to slice staged | 8 cycles at most | 7 cycles, asserted in the RTL | bench |
-| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R13 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 and 20, partition 30 and 19 (the survivor, equivalent, in R04) | R13 |
-| Power on the virus run | | partition 83.96 mW; top's own cells 49.5 mW; unit 721.2 mW | R13 |
-| Static IR, partition share at the virus power | 0.5% per rail | 0.494% VDD, 0.391% VSS | R13 |
-| Static IR, top share at the virus power | 1.9% per rail | **2.110% VDD, 2.239% VSS, missed** (2.597% and 2.625% before the M9 fix, R12) | R13 |
-| Static IR, unit at 1.25 times the virus power | 3% per rail | **3.26% VDD, 3.29% VSS, missed** | R13 |
-| Outline | partition 19,580 um², top 253,100 um² at most | 19,386.5 um², 250,589.5 um² | R13 |
-| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,847 | R13 |
-| Unit placed cells | about 209,000 | 8 x 23,397 + 33,546 = 220,722, of which 15,080 are delay cells (266,684 and 74,005 in R10) | R13 |
-| SLVT share | 28% at most | 2.03% of the unit (`make check-vt`) | R13 |
+| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R14 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; partition 30 of 30 and 18 of 20, the other two proved equivalent by the sign-off | R14 |
+| Power on the virus run | | partition 83.96 mW; top's own cells 49.5 mW; unit 721.2 mW | R14 |
+| Static IR, partition share at the virus power | 0.5% per rail | 0.494% VDD, 0.391% VSS | R14 |
+| Static IR, top share at the virus power | 1.9% per rail | 1.730% VDD, 1.848% VSS (2.110% and 2.239% in R13, 2.597% and 2.625% in R12) | R14 |
+| Static IR, unit at 1.25 times the virus power | 3% per rail | 2.78% VDD, 2.80% VSS | R14 |
+| Outline | partition 19,580 um², top 253,100 um² at most | 19,386.5 um², 250,589.5 um² | R14 |
+| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,847 | R14 |
+| Unit placed cells | about 209,000 | 8 x 23,397 + 33,546 = 220,722, of which 15,080 are delay cells (266,684 and 74,005 in R10) | R14 |
+| SLVT share | 28% at most | 2.03% of the unit (`make check-vt`) | R14 |
 
 ## What is closed and what is open
 
-The unit is not signed off. `make signoff` ran end to end in a fresh
-clone of commit aeee108 beside the checkout, from an empty build folder
-(run R13, 112 minutes). It built both levels from the RTL to GDS with
-their views, ran the whole sign-off of each with its lock check, wrote
-both levels' figures into `runs/signoff.csv`, and ran every own check.
+Both levels are signed off. In run R14, `make signoff` ran in a fresh
+clone of commit 1130bcc beside the checkout, from an empty build folder.
+It built both levels from the RTL to GDS with their views and ran every
+own check. Its sign-off step stopped at once, because the sign-off
+refuses `--record` together with `--release`
+(`SIGNOFF ERROR: CI and releases compare figures with the record`), so
+each level's sign-off was then run with `--release` alone on the same
+build, and the two own checks that read the sign-off's IR data were run
+again after it.
 
-* `exb_bankport`: SIGNOFF PASS, 28 checks.
-* `exb_top`: SIGNOFF FAIL on one check, ir. Its static drop is 2.110% on
-  VDD and 2.239% on VSS against its 1.9% share, so the unit's drop at 1.25
-  times the virus power is 3.26% and 3.29% against the customer's 3%. The
-  other 28 checks pass, drc, lvs, slack and levels among them.
-  `signoff/pending` now holds that miss (`exb_top:ir`) with its figure and
-  cause; R13 ran before the row was added.
+* `exb_bankport`: SIGNOFF PASS with `--release`, 29 checks, the lock
+  check and the record among them.
+* `exb_top`: SIGNOFF PASS with `--release`, 30 checks. Its drop
+  is 1.730% on VDD and 1.848% on VSS against its 1.9% share, after the
+  M9 straps were spread over the whole die (runs R14a and R14).
 * Own checks: flat timing at SS and FF with skew, four-state reset, scan
-  flush through all 36 chains, SLVT share, the views check and the
-  partition's IR map pass; the top's IR map fails with the sign-off's
-  drop, listed as `ir_map` in `signoff/pending`. No bench run fails, so
-  there is no `tb/pending`.
-* No locked limit misstates the requirements any more: the top's power
-  table that named SRAMs inside the partitions was corrected in the
-  locked limits and copied here.
+  flush through all 36 chains, SLVT share, the views check, the IR maps
+  of both levels and the top's own drop check pass.
+* `signoff/pending` and `tb/pending` are empty. No locked limit misstates
+  the requirements.
+* `runs/signoff.csv` holds R13's figures; a release cannot record, and
+  R14's figures lie within the record check's 2% of them (record passed
+  at both levels).
+* CI: `make ci` passed in a fresh clone of commit 11dc9a3 with an empty
+  HOME (`ci: 5 passed, 0 failed`).
 
-Closed in this pass (runs R11 to R13): the changed limits (the top's
-power counts each partition at 85 mW, above its own run's power, and
-both levels meet their outline goals); the hold delay cells at their
-causes, from 74,005 to 15,080 in the unit (hold cells opened to hold
-repair alone, no hold repair on global routes, a delay cell at each
-endpoint that misses on the extracted wires, scan chains reordered by
-clock leaf, partition budgets derived from the top's timing); each
-level's settings complete, so that `make LEVEL=exb_top final` and `make
-signoff` build equal DEFs (R12); the start rule over every packet length
-and start word, in the specification, the model and the `cutthrough`
-run; the virus run's own activity checks; `make views` and the top's
-views read back in a chip-level timing session; the integration notes on
-the built die.
+Commits after 1130bcc change the documentation and records, the
+Makefile's note on release flags, and the ECO's hold cell at an output
+port (360aef2), which R14's layouts do not use: the top rebuilt with it
+gave an equal DEF (trial R14a).
 
 Open, in order of weight:
 
-* The top's drop, above. Its worst nodes are the partitions' supply pins
-  between bumps, where each partition draws 85 mW (4.4 W/mm²) through M7
-  to M9 at the sign-off's 0.401 ohm a square. Two 2 um M9 straps of each
-  rail under every bump pad took it down from 2.60%; M8 and M9 are at
-  their width limits, and a trial with one more M9 strap of each rail and
-  wider M7 over the partitions read 1.96% and 2.11% (runs R12 and R13).
-  The project's own drop check (`make check-top-ir`) reads 1.212% on the
-  same layout, because it takes the extraction rules' far lower M8 and M9
-  resistance; it is not a stand-in for the sign-off's figure any more.
 * The frozen RTL cannot carry every packet over one missed start slot
   within the legal thresholds of 64 to 640 bytes: from the first word of
   a cell, 2,041 to 2,047 bytes and three more ranges still gap at 640, and
@@ -104,13 +89,31 @@ Open, in order of weight:
   its 15,080 delay cells, most sit in the partitions on register data
   behind the write inputs' -29 ps budget (934 a partition), on SRAM pins
   (665) and on scan links (202).
+* The margins are small: the partition's drop is 0.006 points under its
+  share, the top's VSS drop 0.05 points. A trial with the partition's M6
+  straps at twice the density read 0.40% and 0.35% in the partition and
+  1.45% and 1.50% at the top (R14b), for 3.4% more wire in the
+  partition; it would need a new record and a second release run and
+  was not adopted.
+* The sign-off takes each partition's current in near the middles of its
+  M6 supply pins, which run its whole width, so the top's drop is worst
+  on the partitions' centre lines (R14's record).
+* The project's own drop check (`make check-top-ir`) reads 1.098%
+  on R14's layout, because it takes the extraction rules' far lower M8
+  and M9 resistance; it does not stand in for the sign-off's figure.
+* The ECO put a hold cell at an output port so that the netlist named
+  the cell's input and output alike, which equivalence caught in trial
+  R14b; mended in 360aef2. No test of the flow covers that case apart
+  from the sign-off's equivalence.
 * signoff 1.6d gave each partition 0 W at the top unless the top's
   configuration names its power, so `signoff/exb_top.toml` gives each
   85 mW, rounded up from the partition's own 83.96 mW.
-* The partition's mutant 109 survives; it changes no output (R04).
 * The top's Liberty views time functional mode only, and their
   clock-to-output arcs carry no derates, which the chip-level constraints
   add.
+* The R06 maps of the partition before its fixes (`runs/ir/bankport_signoff_*`)
+  were drawn before the map script printed the run, and their data is
+  no longer at hand.
 
 ## Use
 
