@@ -1137,12 +1137,12 @@ at the top at 85 mW, rounded up from its own run's 83.96 mW (run R14):
      - 3%
 
 Both levels are within their shares, and the unit within 3% on both
-rails. The sign-off feeds each partition's current into the middles of
-its M6 supply pins, which lie on the partition's north-south centre
-line, so the top's worst nodes are on the centre lines that stand
-farthest from a bump column of their rail: 22.6 um from the nearest
-column in ``g_bp[0]`` and ``g_bp[4]`` on VDD and ``g_bp[3]`` and
-``g_bp[7]`` on VSS. Each partition draws 4.4 W/mm² there through M7 to
+rails. The sign-off takes each partition's current in near the middles
+of its M6 supply pins, which run the partition's whole width, so the
+current enters along the partition's north-south centre line. The top's
+worst nodes are on the centre lines that stand farthest from a bump
+column of their rail, 22.6 um from it in ``g_bp[0]`` and ``g_bp[4]`` on
+VDD and in ``g_bp[3]`` and ``g_bp[7]`` on VSS. Each partition draws 4.4 W/mm² there through M7 to
 M9 at 0.401 ohm a square. M7 over the partitions, M8 and M9 are at or
 near their width and spacing limits.
 

@@ -127,10 +127,17 @@ Sign-off
     PASS  record       18 of 18 items passed, 0 s
 
 The record check compared R14's figures with ``runs/signoff.csv``,
-which holds R13's, since a release cannot record: the top's setup slack
-is 11.683 ps against 11.93 recorded, its hold slack 7.962 against 7.953,
-its power 729.49 mW against 729.52, and the partition's figures are
-equal.
+which then held R13's, since a release cannot record: the top's setup
+slack is 11.683 ps against 11.93 recorded, its hold slack 7.962 against
+7.953, its power 729.49 mW against 729.52, and the partition's figures
+are equal. Each level's sign-off then ran once more on the same build,
+without ``--release`` and with ``--record`` (05:17 to 06:43)::
+
+    SIGNOFF PASS exb_bankport: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS exb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote R14's figures into ``runs/signoff.csv``; only the top's setup
+and hold slack and power changed there.
 
 Own checks
 ~~~~~~~~~~
@@ -199,4 +206,4 @@ HOME (``ci: 5 passed, 0 failed``, 32 minutes while the top's sign-off ran).
 
 Not checked in this run: the TT corner in flat timing, the trial R14b in
 a whole run of the top, and ``make signoff`` with its default flags at
-1130bcc, whose sign-off steps were run by hand as above.
+1130bcc as one command; its steps were run on the same build as above.

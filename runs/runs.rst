@@ -293,7 +293,8 @@ standard-cell and macro area reported by the placer.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
-R13's figures, which R14's release runs matched within the check's 2%.
+R14's figures, written by a run with ``--record`` after the release
+runs, which had matched R13's within the check's 2%.
 
 Records
 -------

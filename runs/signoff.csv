@@ -22,11 +22,11 @@ exb_top,core_area_um2,250207
 exb_top,die_area_um2,250590
 exb_top,excepted_endpoints,648
 exb_top,exceptions,10
-exb_top,hold_slack_ns,0.007953
+exb_top,hold_slack_ns,0.007962
 exb_top,max_delays_ns,0.888
 exb_top,period_ns,0.888
-exb_top,power_mw,729.522
-exb_top,setup_slack_ns,0.01193
+exb_top,power_mw,729.494
+exb_top,setup_slack_ns,0.011683
 exb_top,synth_cells,18229
 exb_top,timed_endpoints,42735
 exb_top,wire_length_um,1.16145e+06

@@ -65,9 +65,11 @@ again after it.
   of both levels and the top's own drop check pass.
 * `signoff/pending` and `tb/pending` are empty. No locked limit misstates
   the requirements.
-* `runs/signoff.csv` holds R13's figures; a release cannot record, and
-  R14's figures lie within the record check's 2% of them (record passed
-  at both levels).
+* The release runs held R14's figures to R13's record within the record
+  check's 2% (record passed at both levels). Each level's sign-off then
+  ran again on the same build without `--release` and with `--record`
+  (partition 28 passed, top 29 passed, SIGNOFF PASS at both), which
+  wrote R14's figures into `runs/signoff.csv`.
 * CI: `make ci` passed in a fresh clone of commit 11dc9a3 with an empty
   HOME (`ci: 5 passed, 0 failed`).
 
@@ -128,7 +130,9 @@ both levels and the self-test of the project's own checks.
 
 `make signoff` builds both levels from a clean checkout to GDS, builds
 the hand-off views, runs the whole sign-off of each level (which writes
-`runs/signoff.csv`) and then every own check. `make LEVEL=exb_top final`
+`runs/signoff.csv`) and then every own check. `make signoff
+SIGNOFF_FLAGS=--release` runs the sign-off with the release bars, which
+allow no open item and hold the figures to the committed record. `make LEVEL=exb_top final`
 builds the same layouts. `make views` writes each level's GDS, LEF,
 Liberty and SPEF at SS, TT and FF, netlist, database and SDC of each mode
 into `build/views/<level>/`, and `make views-check` reads the top's views
