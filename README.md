@@ -73,10 +73,12 @@ again after it.
 * CI: `make ci` passed in a fresh clone of commit 11dc9a3 with an empty
   HOME (`ci: 5 passed, 0 failed`).
 
-Commits after 1130bcc change the documentation and records, the
-Makefile's note on release flags, and the ECO's hold cell at an output
-port (360aef2), which R14's layouts do not use: the top rebuilt with it
-gave an equal DEF (trial R14a).
+Commits after 1130bcc change the documentation, the records (R14's
+figures in `runs/signoff.csv`, maps and pictures), the Makefile's note on
+release flags, and the ECO's hold cell at an output port (360aef2),
+which R14's layouts do not use: the top rebuilt with it gave an equal
+DEF (trial R14a). No limit is missed, so `signoff/pending` and
+`tb/pending` do not exist.
 
 Open, in order of weight:
 
