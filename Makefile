@@ -227,15 +227,25 @@ clean:
 # (SIGNOFF_FLAGS=--release for a release, which allows no open item and holds the figures to the committed record;
 # the sign-off refuses --record with it)
 SIGNOFF_FLAGS ?= --record
-signoff:
+signoff: sram-views
 	$(MAKE) LEVEL=exb_bankport final abstract image
 	$(MAKE) LEVEL=exb_top final image
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/exb_bankport.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exb_bankport || status=1; \
 	signoff run signoff/exb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exb_top || status=1; \
-	$(MAKE) -k check-ir-map check-top-ir check-vt check-flat-timing check-scan-flush check-fourstate views-check || status=1; \
+	$(MAKE) -k check-block-power check-ir-map check-top-ir check-vt check-flat-timing check-scan-flush check-fourstate \
+	  views-check || status=1; \
 	exit $$status
+
+# the SRAMs' views for the sign-off: the platform's, with their power removed, since the specification counts each
+# SRAM once, at power.macro_mw (the flow keeps the platform's views; timing is the same)
+SRAM_VIEWS := $(MACROS:%=$(BUILD)/sram_views/%.lib)
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+$(BUILD)/sram_views/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_views.py $< $@
 
 # either level from the command line (make bankport-place, make top-floorplan)
 bankport-%:
@@ -254,12 +264,12 @@ ci: ci-model ci-function ci-flow ci-early ci-checks
 ci-model:
 	python3 -m pytest -q tests
 
-ci-function:
+ci-function: sram-views
 	signoff run signoff/exb_bankport.toml --only lock,design,bench,coverage,mutants --out $(CI)/exb_bankport
 	signoff run signoff/exb_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/exb_top
 
 # the top is synthesized and judged early against the placed partition's views
-ci-early:
+ci-early: sram-views
 	signoff run signoff/exb_bankport.toml --early $(BUILD)/exb_bankport/5_place.def --out $(CI)/exb_bankport.early
 	$(MAKE) LEVEL=exb_top BP_VIEWS=$(BUILD)/exb_bankport/abstract_placed OUT=$(CI)/exb_top synth
 	signoff run signoff/exb_top.toml --early $(CI)/exb_top/synth/exb_top.v -D bp_views=$(BUILD)/exb_bankport/abstract_placed --out $(CI)/exb_top.early

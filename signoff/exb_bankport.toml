@@ -1,6 +1,11 @@
 include = "signoff/exb_bankport.limits.toml"
 design = "designs/exb_bankport.json"
 
+# the SRAMs' views are the platform's with their power removed (make sram-views): the specification counts each
+# SRAM at full activity at its power.macro_mw figure alone, and the platform's views carry power of their own
+[vars]
+sram_views = "build/sram_views"
+
 [files]
 synth = "build/exb_bankport/synth/exb_bankport.v"
 def = "build/exb_bankport/final/exb_bankport.def"
@@ -9,14 +14,17 @@ gds = "build/exb_bankport/final/exb_bankport.gds"
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
+lib = { slow = "$sram_views/fakeram_256x128.lib", typical = "$sram_views/fakeram_256x128.lib", fast = "$sram_views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+lib = { slow = "$sram_views/fakeram_256x64.lib", typical = "$sram_views/fakeram_256x64.lib", fast = "$sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
+lib = { slow = "$sram_views/fakeregfile_64x64.lib", typical = "$sram_views/fakeregfile_64x64.lib", fast = "$sram_views/fakeregfile_64x64.lib" }
 
 # the partition alone, in the cases that the unit's bench cannot drive: a BIST start held through the
 # partition's reset, and a BIST run from idle

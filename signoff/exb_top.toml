@@ -1,9 +1,11 @@
 include = ["signoff/exb_top.limits.toml", "signoff/exb_top.bumps.toml"]
 design = "design.json"
 
-# the partition's views; CI points this at a placed abstract
+# the partition's views; CI points this at a placed abstract. The SRAMs' views are the platform's with their power
+# removed (make sram-views), since the specification counts each SRAM at power.macro_mw alone
 [vars]
 bp_views = "build/exb_bankport/abstract"
+sram_views = "build/sram_views"
 
 [files]
 synth = "build/exb_top/synth/exb_top.v"
@@ -13,19 +15,23 @@ gds = "build/exb_top/final/exb_top.gds"
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
+lib = { slow = "$sram_views/fakeram_256x128.lib", typical = "$sram_views/fakeram_256x128.lib", fast = "$sram_views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+lib = { slow = "$sram_views/fakeram_256x64.lib", typical = "$sram_views/fakeram_256x64.lib", fast = "$sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
+lib = { slow = "$sram_views/fakeregfile_64x64.lib", typical = "$sram_views/fakeregfile_64x64.lib", fast = "$sram_views/fakeregfile_64x64.lib" }
 
-# each partition at its own virus power, rounded up from its sign-off (84.04 mW in run R10), because this release of
-# the sign-off gives a hardened block no power of its own at the top
+# each partition at its own virus power, rounded up from its sign-off (43.32 mW in trial R15a, with each SRAM counted
+# once, at the specification's figure), because this release of the sign-off gives a hardened block no power of its
+# own at the top; make check-block-power fails if the partition's sign-off power in the same build exceeds it
 [power]
-macro_mw = { exb_bankport = 85.0 }
+macro_mw = { exb_bankport = 44.0 }
 
 [[macro]]
 name = "exb_bankport"
