@@ -16,9 +16,10 @@ ifndef PNR
 include tools/tools.mk
 endif
 
-.PHONY: check-top-ir checks check-fourstate check-vt check-ir-map check-flat-timing check-scan-flush check-selftest
+.PHONY: check-top-ir checks check-fourstate check-vt check-ir-map check-flat-timing check-scan-flush check-selftest \
+  check-block-power
 
-checks: check-fourstate check-vt check-ir-map check-top-ir check-flat-timing check-scan-flush
+checks: check-fourstate check-vt check-ir-map check-top-ir check-flat-timing check-scan-flush check-block-power
 
 # control outputs after reset, in the RTL and in the netlists with the kit's cell models
 FOURSTATE_NETLISTS ?= $(call check_netlist,exb_bankport) $(call check_netlist,exb_top)
@@ -84,10 +85,15 @@ report-pin-budgets:
 	@$(call pin_run,FF)
 	@$(call pin_run,SS)
 
-# M5 straps and signal wires over the partition's register files before and after the ECO's straps (a report)
+# M5 straps and signal wires over the partition's register files before and after the ECO's straps, and over the
+# narrow gap between the banks u_data1 and u_data2 (x 53.44 to 59.44 um, the banks' height) in each DEF of
+# STRAP_GAP_DEFS, such as release 1.0's and this build's (a report)
+STRAP_GAP_DEFS ?= $(BUILD)/exb_bankport/final/exb_bankport.def
+STRAP_GAP := 53.44,36.96,59.44,120.96
 .PHONY: report-strap-tracks
 report-strap-tracks:
 	@python3 scripts/strap_tracks.py $(BUILD)/exb_bankport/9_route.def $(BUILD)/exb_bankport/9_eco.def
+	@python3 scripts/strap_tracks.py $(STRAP_GAP_DEFS) --region $(STRAP_GAP)
 
 # drop per rail from the sign-off's IR runs, with a map of each; IR_TAG keeps maps apart, such as before and after a fix
 IR_TAG ?= latest
@@ -126,6 +132,14 @@ check-top-ir:
 	  || { echo "top IR: FAIL, log in $(TOP_IR_DIR)/top_ir.log"; exit 1; }
 	@python3 scripts/ir_map.py $(TOP_IR_DIR) --name exb_top --limits signoff/exb_top.limits.toml \
 	  --supply $(TOP_IR_SUPPLY) --out $(TOP_IR_DIR)/maps
+
+# the partition's sign-off power in this build against the figure that the top's configuration gives each copy,
+# which the top's power and drop rest on
+BLOCK_POWER_CONFIG ?= signoff/exb_top.toml
+
+check-block-power:
+	@python3 scripts/check_block_power.py --report $(BUILD)/signoff/exb_bankport/report.json \
+	  --gds $(BUILD)/exb_bankport/final/exb_bankport.gds --config $(BLOCK_POWER_CONFIG) --block exb_bankport
 
 # flat timing of the unit: setup and hold at SS, hold at FF, and the clock arrival spread
 check_libs = $(wildcard $(foreach group,INVBUF AO OA SIMPLE,$(foreach vt,LVT SLVT,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz))) \
@@ -192,6 +206,17 @@ check-selftest:
 	  FLAT_TOP_NETLIST=tests/checks/flat_timing/exb_top.v FLAT_BLOCK_NETLIST=tests/checks/flat_timing/exb_bankport.v \
 	  FLAT_TOP_SPEF=$(SELFTEST)/flat_spef/exb_top.spef FLAT_BLOCK_SPEF=$(SELFTEST)/flat_spef/exb_bankport.spef \
 	  FLAT_SDC=tests/checks/flat_timing/exb_top.sdc || status=1; \
+	$(CHECK_EXPECT) fail block-power-lowered $(SELFTEST)/block_power_lowered.log 'block power: FAIL, .*42.40 mW exceeds the 42.00' \
+	  python3 scripts/check_block_power.py --report tests/checks/block_power/report.json \
+	  --config tests/checks/block_power/lowered.toml --block exb_bankport || status=1; \
+	$(CHECK_EXPECT) pass block-power-enough $(SELFTEST)/block_power_enough.log 'block power: PASS, .*42.40 mW is within the 43.00' \
+	  python3 scripts/check_block_power.py --report tests/checks/block_power/report.json \
+	  --config tests/checks/block_power/enough.toml --block exb_bankport || status=1; \
+	$(CHECK_EXPECT) fail block-power-no-report $(SELFTEST)/block_power_missing.log "block power: FAIL, can't read" \
+	  python3 scripts/check_block_power.py --report tests/checks/no_run/report.json \
+	  --config tests/checks/block_power/enough.toml --block exb_bankport || status=1; \
+	$(CHECK_EXPECT) fail sram-views-no-power $(SELFTEST)/sram_views.log 'sram views: FAIL, .* has 0 power groups' \
+	  python3 scripts/sram_views.py tests/checks/block_power/no_power.lib $(SELFTEST)/no_power.lib || status=1; \
 	$(CHECK_EXPECT) pass scan-flush-stitched $(SELFTEST)/scan_good.log 'scan: PASS, 4 chains' \
 	  python3 scripts/scan_flush.py tests/checks/scan_flush/stitched/exb_bankport.v --top exb_bankport --chains 4 \
 	  --sim $(CHECK_SIM) --out $(SELFTEST)/scan_good || status=1; \
