@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""M5 use over the partition's staging register files in a routed DEF: the share of the area that supply straps
-cover and the share of the M5 tracks that signal wires take, for the record of the strap fix over them."""
+"""M5 use over the partition's staging register files in a routed DEF, or over a region given with --region: the share
+of the area that supply straps cover and the share of the M5 tracks that signal wires take, for the record of the
+strap fixes."""
 import argparse
 import re
 import sys
@@ -11,6 +12,7 @@ parser.add_argument("--macro", default="fakeregfile_64x64")
 parser.add_argument("--size", default="8.360,28.000", help="macro width,height in um, from its LEF")
 parser.add_argument("--layer", default="M5")
 parser.add_argument("--pitch", type=float, default=0.048, help="track pitch of the layer in um")
+parser.add_argument("--region", help="x0,y0,x1,y1 in um, in place of the macros")
 args = parser.parse_args()
 width, height = (float(value) for value in args.size.split(","))
 
@@ -22,7 +24,10 @@ def boxes_and_wires(path):
         sys.exit(f"strap tracks: FAIL, no UNITS in {path}")
     dbu = float(units.group(1))
     boxes = []
-    for match in re.finditer(r"- \S+ " + re.escape(args.macro) + r" \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
+    if args.region:
+        x0, y0, x1, y1 = (float(value) for value in args.region.split(","))
+        boxes.append((x0, y0, x1, y1))
+    for match in [] if args.region else re.finditer(r"- \S+ " + re.escape(args.macro) + r" \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
         x, y = int(match.group(1)) / dbu, int(match.group(2)) / dbu
         boxes.append((x, y, x + width, y + height))
     if not boxes:
@@ -65,5 +70,6 @@ for path in args.defs:
         for b in boxes:
             if x0 == x1 and b[0] <= x0 <= b[2]:
                 length += overlap(min(y0, y1), max(y0, y1), b[1], b[3])
-    print(f"strap tracks: {path}: {len(boxes)} {args.macro}, {args.layer} straps cover {100 * strap_area / area:.1f}% "
+    what = f"region {args.region}" if args.region else f"{len(boxes)} {args.macro}"
+    print(f"strap tracks: {path}: {what}, {args.layer} straps cover {100 * strap_area / area:.1f}% "
           f"of {area:.0f} um2, signal wires take {100 * length / tracks:.1f}% of the tracks ({length:.0f} um)")
