@@ -33,10 +33,14 @@ foreach inst [$block getInsts] {
   }
 }
 set channels {}
+set gaps {}
 set banks [lsort -real -index 0 $banks]
 foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
-  if {[lindex $east 0] - [lindex $west 1] > 10.0} {
+  set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+  if {$gap > 10.0} {
     lappend channels [lindex $west 1] [lindex $east 0]
+  } elseif {$gap > 2 * $::env(MACRO_HALO)} {
+    lappend gaps [lindex $west 1] [lindex $east 0]
   }
 }
 
@@ -45,6 +49,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M5 tracks
+proc on_track {x} {
+  return [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
+}
 
 # M5 pairs every 2.7 um outside the ECC channels
 foreach {x0 x1} [concat 0.0 $channels $width] {
@@ -56,14 +65,19 @@ foreach {x0 x1} [concat 0.0 $channels $width] {
 }
 
 # only four M5 pairs over each ECC channel, which routes densest, the outer ones 0.9 um inside its rows
-proc on_track {x} {
-  return [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
-}
 foreach {west east} $channels {
   set first [on_track [expr {$west + $::env(MACRO_HALO) + 0.9}]]
   set last [on_track [expr {$east - $::env(MACRO_HALO) - 0.9 - 0.192}]]
   set pitch [expr {0.048 * round(($last - $first) / 3 / 0.048)}]
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $first -number_of_straps 4
+}
+
+# a narrow gap between bank macros has one column of rows, about 2 um wide, which the 2.7 um pairs reach at its east
+# side only: the write port's input buffers and a clock buffer there fed each row over one M2 to M5 via stack and up to
+# 1.8 um of rail (0.494% drop, release 1.0). A second pair at the rows' west side gives each row two stacks.
+foreach {west east} $gaps {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 \
+    -offset [on_track [expr {$west + $::env(MACRO_HALO) + 0.2}]] -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
