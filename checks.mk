@@ -109,6 +109,25 @@ check-ir-map:
 	done; \
 	exit $$status
 
+# maps of one level's drop in two sign-off runs side by side, each titled with its level, rail, scale and run, such as
+# a release before and after a grid change (a report): make report-ir-compare IR_LEVEL=exb_top IR_BEFORE=DIR
+# IR_BEFORE_RUN=R14 IR_AFTER_RUN=R15
+IR_LEVEL ?= exb_bankport
+IR_AFTER ?= $(BUILD)/signoff/$(IR_LEVEL)
+IR_COMPARE := $(CHECK_DIR)/ir_compare/$(IR_LEVEL)
+.PHONY: report-ir-compare
+report-ir-compare:
+	@[ -n "$(IR_BEFORE)" ] && [ -n "$(IR_BEFORE_RUN)" ] && [ -n "$(IR_AFTER_RUN)" ] || \
+	  { echo "ir compare: FAIL, give IR_BEFORE, IR_BEFORE_RUN and IR_AFTER_RUN"; exit 1; }
+	@python3 scripts/ir_map.py $(IR_BEFORE) --name "$(IR_LEVEL) $(IR_BEFORE_RUN)" --limits signoff/$(IR_LEVEL).limits.toml \
+	  --out $(IR_COMPARE)/before
+	@python3 scripts/ir_map.py $(IR_AFTER) --name "$(IR_LEVEL) $(IR_AFTER_RUN)" --limits signoff/$(IR_LEVEL).limits.toml \
+	  --out $(IR_COMPARE)/after
+	@for rail in VDD VSS; do \
+	  convert $(IR_COMPARE)/before/$$rail.png $(IR_COMPARE)/after/$$rail.png +append $(IR_COMPARE)/$$rail.png || exit 1; \
+	  echo "ir compare: $(IR_COMPARE)/$$rail.png"; \
+	done
+
 # the top's static drop from its bumps on the routed layout, with each partition at its own sign-off power and the
 # top's cells at the power of each instance in the top's sign-off run on the virus workload (TOP_IR_POWER= empty puts
 # them at an activity of 0.5 instead); the sign-off's power check stops at the top, so this stands in for its figure

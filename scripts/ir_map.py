@@ -253,7 +253,8 @@ def main():
         worst_pct = max(worst_pct, pct)
         over = int(np.count_nonzero(drops > limit_mv))
         image = args.out / f"{rail}.png"
-        title = f"{name.upper()} {rail.upper()}  WORST {drop:.2f} mV {pct:.2f}%  LIMIT {limit_pct}%"
+        title = (f"{name.upper()} {rail.upper()}  WORST {drop:.2f} mV {pct:.2f}%  LIMIT {limit_pct}%  "
+                 f"SCALE 0-{limit_mv:.1f} mV")
         draw_map(image, points, drops, extent, limit_mv, title)
         where = f"({points[index, 0]:.1f}, {points[index, 1]:.1f}) um"
         if names[index]:
