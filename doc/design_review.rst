@@ -5,7 +5,7 @@ The architecture of Galana-EXB was reviewed before design work began,
 by working concrete cases through it and recomputing its budgets. Only
 faults shown with a failing case are kept. Rows R1 to R8 come from that
 review. The changes to the architecture that followed were reviewed in
-the same way, which gave rows S1 to S8. Each fix is part of *Galana-EXB
+the same way, which gave rows S1 to S10. Each fix is part of *Galana-EXB
 specification*. A run named in the last column is a testbench run
 (``+test=NAME``) unless it is marked as a flow run.
 
@@ -197,3 +197,30 @@ specification*. A run named in the last column is a testbench run
        its rail: 1.73% on VDD and 1.85% on VSS, and 2.78% and 2.80% for the
        unit at 1.25 times the virus power.
      - top IR in the sign-off (runs R12, R13, R14a and R14)
+   * - S9
+     - The sign-off adds ``power.macro_mw`` to each instance's own
+       Liberty power, and the platform's SRAM views carry power of their
+       own, so the nine macros of a partition counted 66.1 mW on the virus
+       run against the specification's 24.5 mW: the partition read
+       83.96 mW in place of about 43 mW, and the top, which holds each
+       partition at its own figure, 729.5 mW in place of about 400 mW.
+     - medium
+     - The sign-off reads timing-only copies of the SRAM views, written
+       at build time with their power removed, so each SRAM counts once,
+       at the specification's figure; every slack is unchanged. The top
+       holds each partition at 44 mW, and ``make signoff`` fails when the
+       partition's own sign-off power exceeds that figure.
+     - trial R15a (both levels' power and ir, the partition's and the
+       top's timing, flat timing); ``check-block-power`` and its self-test
+   * - S10
+     - In the 6 um gap between the banks ``u_data1`` and ``u_data2`` one
+       column of rows, about 2 um wide, holds write-port input buffers and
+       a clock buffer, and the 2.7 um M5 pairs reached it at its east side
+       only: each row fed its cells over one M2 to M5 via stack and up to
+       1.8 um of rail, and the partition's drop was 0.494% on VDD against
+       its 0.5% share, with or without the SRAMs' double count.
+     - medium
+     - A second M5 pair at the rows' west side in each narrow gap between
+       banks. The partition reads 0.343% on VDD and 0.355% on VSS, its
+       worst nodes now elsewhere on the north edge.
+     - partition IR in the sign-off (trial R15b)

@@ -9,12 +9,14 @@ defined in *Galana-EXB interface*, and its structure in *Galana-EXB
 specification*. The chip needs only the top's views. The partition's
 views serve flat timing and checks of the whole block.
 
-Every figure below was measured on the layouts of run R10, R13 or of
-the release run R14, as each row or table says. The three have the same
-outline, pins, bumps and scan chains. R13 changed the hold padding, the
-partition's port budgets and the top's M9 straps, and R14 the top's M9
-straps and supply pins again; R14's partition equals R13's and its top
-differs only in M9, the bump pins and a few hold cells. ``make
+Every figure below was measured on the layouts of run R10, R13, the
+release run R14 or the run R15 of release 1.1, as each row or table
+says. The four have the same outline, pins, bumps and scan chains. R13
+changed the hold padding, the partition's port budgets and the top's M9
+straps, and R14 the top's M9 straps and supply pins again; R14's
+partition equals R13's and its top differs only in M9, the bump pins and
+a few hold cells. R15 adds one M5 pair inside the partition, which moves
+its cells and hold padding slightly, and counts each SRAM's power once. ``make
 report-integration`` prints the figures that depend on the layout
 (outline, pins, clock pins and supply pins) from each level's final
 database, so that they can be read again on a later layout.
@@ -446,25 +448,27 @@ pads is the chip's.
    * - top, from the bump pins to the partition pins and the spine's cells
      - 1.9% (13.3 mV)
      - 2.375%
-     - 1.730% VDD, 1.848% VSS (sign-off, R14)
+     - 0.898% VDD, 0.959% VSS (sign-off, R15)
    * - partition, from its M6 pins to its cells
      - 0.5% (3.5 mV)
      - 0.625%
-     - 0.494% VDD, 0.391% VSS (sign-off, R14)
+     - 0.343% VDD, 0.355% VSS (sign-off, R15)
    * - block
      - 2.4% (16.8 mV)
      - 3% (21 mV)
-     - 2.224% VDD, 2.239% VSS, which is 2.78% and 2.80% at 1.25 times
+     - 1.241% VDD, 1.314% VSS, which is 1.55% and 1.64% at 1.25 times
 
 The drop analyses hold every VDD bump at 0.7 V and every VSS bump at 0 V.
-At the virus run the block draws 721.2 mW (83.96 mW in each partition and
-49.5 mW in the top's own cells, R14), which is 1.03 A on each rail, or
-21 mA a bump on average. At 1.25 times that is 1.29 A and 26 mA a bump.
+At the virus run the block draws 396.5 mW (43.32 mW in each partition,
+24.5 mW of it the SRAMs' at full activity, and 49.9 mW in the top's own
+cells, R15), which is 0.57 A on each rail, or 11.6 mA a bump on average.
+At 1.25 times that is 0.71 A and 14.4 mA a bump. The top's drop is
+computed with each partition at 44 mW, its power rounded up.
 The constraints time the block with the libraries' own voltages (0.63 V
 at SS, 0.7 V at TT, 0.77 V at FF) and no drop. At the slow corner the
 chip must therefore hold every VDD bump above every VSS bump by 0.63 V
 plus the block's drop on both rails, which is 0.672 V at the limit and
-0.669 V at the measured drop, both at 1.25 times the virus power.
+0.652 V at the measured drop, both at 1.25 times the virus power.
 
 Test
 ----

@@ -999,7 +999,7 @@ Power grid and IR drop
      - rails along the cell rows
    * - partition
      - M5 vertical, M6 horizontal
-     - straps, with M5 straps over each macro reaching its M4 supply pins
+     - straps, with M5 straps over each macro reaching its M4 supply pins, and an M5 pair at each side of the rows in a narrow gap between banks
    * - top
      - M7
      - straps onto the partitions' M6 straps and the spine's grid
@@ -1042,6 +1042,38 @@ the two levels add, and the limit is shared between them.
      - 2.4%
      - 3%
 
+The shares are the locked limits. From release 1.1 a release must also
+leave at least a tenth of each share, measured on the power of the
+section How SRAM power is counted. In release 1.0 the partition's drop
+stood 0.006 points under its share, so a partition whose power rose by
+1.5%, from an ECO, a hold fix or a busier workload, would have failed.
+
+.. list-table:: Release targets
+   :header-rows: 1
+
+   * - Figure (sign-off, virus run)
+     - Share (limit)
+     - Release target
+   * - partition, worst static drop, each rail
+     - 0.5%
+     - 0.45% or less
+   * - top, to the partitions' pins, each rail
+     - 1.9%
+     - 1.71% or less
+   * - unit at 1.25 times the virus power, each rail
+     - 3%
+     - 2.70% or less
+   * - setup at SS, hold at SS and FF, every mode, each level and flat
+     - 0 or more
+     - 0 or more, and no slack more than 5 ps worse than release 1.0's
+       unless the release's record gives the path and its cause
+   * - clock skew across the hierarchy
+     - 100 ps or less
+     - 100 ps or less, and the views check passed
+   * - global-route overflow, DRC, antennas
+     - none
+     - none
+
 For IR the macros are taken at full activity. A partition's macros draw
 24.5 mW and the unit's 196 mW.
 
@@ -1060,6 +1092,40 @@ For IR the macros are taken at full activity. A partition's macros draw
    * - ``fakeregfile_64x64``
      - 1.5 mW
      - 4
+
+How SRAM power is counted
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM counts once, at this table's figure, which the sign-off
+configuration gives as ``power.macro_mw``. The sign-off adds that figure
+to the power that each instance's Liberty view gives it. The platform's
+SRAM views carry power of their own: 1.345 pJ on each clock edge of the
+``fakeram_256x128`` view, with internal power on its other pins and
+leakage. On the virus run those views gave the nine macros of a
+partition 40.6 mW, so release 1.0 counted them at 66.1 mW and the
+partition at 83.96 mW, about twice what this section asks for.
+
+From release 1.1 the sign-off reads timing-only copies of the three
+views. ``make sram-views`` writes them at build time from the platform's
+files (``scripts/sram_views.py``): every ``internal_power`` and
+``leakage_power`` group and the ``cell_leakage_power`` attribute are
+removed, and nothing else changes. The layout flow and the project's own
+timing checks keep the platform's views. Timing is the same with either:
+on release 1.0's layout every setup and hold slack of the partition, in
+every mode and corner, was equal with the copies (trial R15a).
+
+The sign-off's ``macro_power_mw`` is then the table's 24.5 mW plus
+about 1.0 mW of switching power on the wires and pins that the macros'
+outputs drive, which the power analysis books to the driving instance;
+that load is the design's, not the macros' own power, and is counted
+once.
+
+The top's configuration holds each copy of the partition at its own
+sign-off power rounded up, because this release of the sign-off gives a
+hardened block no power of its own at the top. ``make signoff`` runs
+``check-block-power``, which fails, with both figures, when the
+partition's sign-off power in the same build exceeds the figure that
+the top gives it.
 
 The virus is the testbench run ``+test=virus``. All banks read and write
 in each slot, all ports drain back to back, and the data complements on
@@ -1109,42 +1175,51 @@ buffers. Setup at SS and hold at SS and FF are closed again afterwards.
 Drop at sign-off
 ~~~~~~~~~~~~~~~~
 
-The sign-off's static drop on the virus run, with each partition counted
-at the top at 85 mW, rounded up from its own run's 83.96 mW (run R14):
+The sign-off's static drop on the virus run, with each SRAM counted once
+as in the section How SRAM power is counted, and each partition counted
+at the top at 44 mW, rounded up from its own run's 43.32 mW (run R15,
+release 1.1). Release 1.0 (R14) counted the SRAMs twice:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Power
+     - Power, release 1.1
      - VDD
      - VSS
-     - Share
+     - Share; release target
+     - Release 1.0 (R14)
    * - partition
-     - 83.96 mW
-     - 0.494%
-     - 0.391%
-     - 0.5%
+     - 43.32 mW (24.5 mW of it the macros')
+     - 0.343%
+     - 0.355%
+     - 0.5%; 0.45%
+     - 83.96 mW; 0.494%, 0.391%
    * - top, to the partitions' pins
-     - 49.5 mW own, 729.5 mW with the partitions
-     - 1.730%
-     - 1.848%
-     - 1.9%
+     - 49.9 mW own, 401.9 mW with the partitions at 44 mW
+     - 0.898%
+     - 0.959%
+     - 1.9%; 1.71%
+     - 729.5 mW; 1.730%, 1.848%
    * - unit, sum at 1.25 times the virus power
-     - 721.2 mW, 901.5 mW at 1.25 times
-     - 2.78%
-     - 2.80%
-     - 3%
+     - 396.5 mW, 495.6 mW at 1.25 times
+     - 1.55%
+     - 1.64%
+     - 3%; 2.70%
+     - 721.2 mW; 2.78%, 2.80%
 
-Both levels are within their shares, and the unit within 3% on both
-rails. The sign-off takes each partition's current in near the middles
-of its M6 supply pins, which run the partition's whole width, so the
-current enters along the partition's north-south centre line. The top's
-worst nodes are on the centre lines that stand farthest from a bump
-column of their rail, 22.6 um from it in ``g_bp[0]`` and ``g_bp[4]`` on
-VDD and in ``g_bp[3]`` and ``g_bp[7]`` on VSS. Each partition draws 4.4 W/mm² there through M7 to
-M9 at 0.401 ohm a square. M7 over the partitions, M8 and M9 are at or
-near their width and spacing limits.
+Both levels are within their release targets, with the partition 0.095
+points and the top 0.75 points under them on the worse rail. The
+sign-off takes each partition's current in near the middles of its M6
+supply pins, which run the partition's whole width, so the current
+enters along the partition's north-south centre line. The top's worst
+nodes are on the centre lines that stand farthest from a bump column of
+their rail, 22.6 um from it: ``g_bp[4]`` on VDD and ``g_bp[3]`` on VSS.
+Each partition draws 2.3 W/mm² there through M7 to M9 at 0.401 ohm a
+square. The partition's worst nodes are on its north edge under the
+write port, in the ECC channel between ``u_data0`` and ``u_data1`` on
+VDD (``clkbuf_leaf_21_clk``) and in the one between ``u_data2`` and
+``u_data3`` on VSS (``input2239``).
 
 .. list-table:: Hot spots and fixes
    :header-rows: 1
@@ -1179,15 +1254,26 @@ near their width and spacing limits.
      - M9 over the whole die, both rails in turn at a 6.25 um pitch, 32% of the layer a rail and three straps of the rail under every pad
      - 2.110%, 2.239% (R13)
      - 1.730%, 1.848% (R14)
+   * - partition
+     - the one column of rows in the 6 um gap between the banks ``u_data1`` and ``u_data2``, at its north end, where write-port input buffers and a clock buffer sit
+     - too few vias: the 2.7 um M5 pairs reached the 2 um column at its east side only, so each row fed its cells over one M2 to M5 via stack and up to 1.8 um of rail
+     - a second M5 pair at the west side of the column's rows
+     - 0.494%, 0.391% (R15a, each SRAM counted once)
+     - 0.343%, 0.355% (R15b, R15)
 
 The register files' straps took M5 tracks over them: straps cover 32.0%
 of their area after the fix against 16.0% before, and signal wires 2.4%
 of the M5 tracks against 6.5% (R13, ``make report-strap-tracks``). The
-other fixes took no signal tracks, since the top routes no signal on M8
-and M9. The maps are in ``runs/ir/``: ``bankport_signoff_*`` (R06, before
-the fixes) and ``bankport_r14_signoff_*`` (after) for the partition, and
-``top_r10_signoff_*`` (before), ``top_r13_signoff_*`` and
-``top_r14_signoff_*`` (after) for the top.
+pair in the gap between ``u_data1`` and ``u_data2`` covers 4% more of
+the gap's area with straps (8.0% against 4.0%), and signal wires take
+19.2% of its M5 tracks against 20.8% in R14; global routing left no
+edge short of tracks before or after (R15b). The top's fixes took no
+signal tracks, since the top routes no signal on M8 and M9. The maps
+are in ``runs/ir/``: ``bankport_signoff_*`` (R06, before the fixes),
+``bankport_r14_signoff_*`` and ``bankport_r14_r17_*`` (release 1.0 beside
+release 1.1) for the partition, and ``top_r10_signoff_*`` (before),
+``top_r13_signoff_*``, ``top_r14_signoff_*`` and ``top_r14_r17_*`` for
+the top.
 
 Sign-off
 --------

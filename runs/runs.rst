@@ -290,11 +290,78 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,546 own
+   * - R15a trial, each SRAM counted once, on R14's layouts
+     - 20ae865
+     - exb_bankport
+     - timing, power and ir only: 43.32 mW, every slack equal to R14's (0.494% and 0.391%)
+     - +45.4
+     - 0
+     - +3.4
+     - 
+     - 
+     - 
+     - 
+   * - R15a trial
+     - 20ae865
+     - exb_top
+     - power and ir only, partitions at 44 mW: 401.49 mW (0.988% and 0.959%); timing only, every slack equal to R14's
+     - +11.7
+     - 0
+     - +8.0
+     - 
+     - 
+     - 
+     - 
+   * - R15b trial, an M5 pair in the narrow gap between banks
+     - 700c293
+     - exb_bankport
+     - grid to GDS, timing, power and ir only (0.343% and 0.355%)
+     - +45.1
+     - 0
+     - +3.1
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - R15 record run, make signoff
+     - 700c293
+     - exb_bankport
+     - grid to GDS, whole sign-off with --record, SIGNOFF PASS
+     - +45.1
+     - 0
+     - +3.1
+     - 0
+     - 0 (sign-off)
+     - 4,184.5 cells
+     - 23,383
+   * - R15 record run, make signoff
+     - 700c293
+     - exb_top
+     - synthesis to GDS, whole sign-off with --record, SIGNOFF PASS (0.898% and 0.959%); own check flat timing failed, -12.4 ps
+     - +6.5
+     - 0
+     - +7.6
+     - 0
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,087 own
+   * - R16 top ECO with hold trim, top's sign-off with --record
+     - da0271d
+     - exb_top
+     - ECO to GDS, views, whole sign-off with --record, SIGNOFF PASS (0.898% and 0.959%); every own check passed, flat +8.7 ps
+     - +27.7
+     - 0
+     - +7.6
+     - 0
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,094 own
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
-R14's figures, written by a run with ``--record`` after the release
-runs, which had matched R13's within the check's 2%.
+R15's figures for the partition and R16's for the top, written by
+their runs with ``--record``, with each SRAM counted once; the release
+run R17 compares with them.
 
 Records
 -------

@@ -2,31 +2,31 @@ name,figure,value
 exb_bankport,bench_unit_gbps,2306.3
 exb_bankport,bench_virus_window_end_ns,4757.9
 exb_bankport,bench_virus_window_start_ns,2626.7
-exb_bankport,cell_area_um2,4187.55
+exb_bankport,cell_area_um2,4184.53
 exb_bankport,core_area_um2,19300
 exb_bankport,die_area_um2,19386.5
 exb_bankport,excepted_endpoints,0
 exb_bankport,exceptions,6
-exb_bankport,hold_slack_ns,0.003357
+exb_bankport,hold_slack_ns,0.003083
 exb_bankport,period_ns,0.888
-exb_bankport,power_mw,83.9613
-exb_bankport,setup_slack_ns,0.045363
+exb_bankport,power_mw,43.3237
+exb_bankport,setup_slack_ns,0.045129
 exb_bankport,synth_cells,18847
 exb_bankport,timed_endpoints,47617
-exb_bankport,wire_length_um,256020
+exb_bankport,wire_length_um,256011
 exb_top,bench_unit_gbps,2306.3
 exb_top,bench_virus_window_end_ns,4757.9
 exb_top,bench_virus_window_start_ns,2626.7
-exb_top,cell_area_um2,4164.28
+exb_top,cell_area_um2,4197.89
 exb_top,core_area_um2,250207
 exb_top,die_area_um2,250590
 exb_top,excepted_endpoints,648
 exb_top,exceptions,10
-exb_top,hold_slack_ns,0.007962
+exb_top,hold_slack_ns,0.007584
 exb_top,max_delays_ns,0.888
 exb_top,period_ns,0.888
-exb_top,power_mw,729.494
-exb_top,setup_slack_ns,0.011683
-exb_top,synth_cells,18229
+exb_top,power_mw,401.875
+exb_top,setup_slack_ns,0.027689
+exb_top,synth_cells,17947
 exb_top,timed_endpoints,42735
-exb_top,wire_length_um,1.16145e+06
+exb_top,wire_length_um,1.1668e+06
