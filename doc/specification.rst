@@ -1177,8 +1177,9 @@ Drop at sign-off
 
 The sign-off's static drop on the virus run, with each SRAM counted once
 as in the section How SRAM power is counted, and each partition counted
-at the top at 44 mW, rounded up from its own run's 43.32 mW (run R15,
-release 1.1). Release 1.0 (R14) counted the SRAMs twice:
+at the top at 44 mW, rounded up from its own run's 43.32 mW (runs R15
+and R16; the release run R17 read the same figures). Release 1.0 (R14)
+counted the SRAMs twice:
 
 .. list-table::
    :header-rows: 1
@@ -1270,10 +1271,11 @@ the gap's area with straps (8.0% against 4.0%), and signal wires take
 edge short of tracks before or after (R15b). The top's fixes took no
 signal tracks, since the top routes no signal on M8 and M9. The maps
 are in ``runs/ir/``: ``bankport_signoff_*`` (R06, before the fixes),
-``bankport_r14_signoff_*`` and ``bankport_r14_r17_*`` (release 1.0 beside
-release 1.1) for the partition, and ``top_r10_signoff_*`` (before),
-``top_r13_signoff_*``, ``top_r14_signoff_*`` and ``top_r14_r17_*`` for
-the top.
+``bankport_r14_signoff_*`` and ``bankport_r18_r17_*`` for the
+partition, and ``top_r10_signoff_*`` (before), ``top_r13_signoff_*``,
+``top_r14_signoff_*`` and ``top_r18_r17_*`` for the top. The
+``*_r18_r17_*`` maps set release 1.0, rebuilt from its commit in run
+R18 with the same drop as R14, beside release 1.1's run R17.
 
 Sign-off
 --------

@@ -1,10 +1,12 @@
-R15 and R16 SRAM power, partition hot spot and release 1.1
+R15 to R18: SRAM power, partition hot spot and release 1.1
 ==========================================================
 
 Release 1.0 (R14) signed off both levels, but its power and drop
 figures counted each SRAM twice, and its partition's drop stood 0.006
 points under the 0.5% share. This record covers the power count, the
-partition's hot spot, the record run R15 and the release run R16.
+partition's hot spot, the record runs R15 and R16, the release run R17
+and the rebuild of release 1.0 (R18) that gives the top's maps before
+the change.
 
 SRAM power
 ----------
@@ -305,3 +307,92 @@ figure, in R15's build (a copy of the top's configuration with 43.0 mW)::
 
     $ make -f checks.mk check-block-power BLOCK_POWER_CONFIG=/tmp/exb_top_lowered.toml
     block power: FAIL, exb_bankport's sign-off power 43.32 mW exceeds the 43.00 mW that /tmp/exb_top_lowered.toml gives each copy at the top
+
+Release run R17
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
+9adad69 beside the checkout, with an empty build folder, on 8 threads,
+from 13:48 to 15:32 on 2026-12-21. A first attempt on the same commit,
+started at 12:38, was cut while the top's sign-off ran, when the machine
+was replaced; its build folder was lost with it, and nothing of it is
+used here. In R17 both levels were built from the RTL to GDS with their
+pictures and views in about 14 minutes; the partition's sign-off took
+14 minutes and the top's 68, and the own checks 8. The target exited 0.
+
+::
+
+    SIGNOFF PASS exb_bankport: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  slack        54 of 54 items passed, 172 s
+    PASS  power        3 of 3 items passed, 786 s
+    PASS  ir           2 of 2 items passed, 848 s
+            drop/VDD 0.34271 % (at most 0.5), 2.4 mV at clkbuf_leaf_21_clk (31.212, 119.61)
+            drop/VSS 0.355 % (at most 0.5), 2.48 mV at input2239 (81.135, 120.42)
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=43.324 period_ns=0.888 setup_slack_ns=0.045129 hold_slack_ns=0.003083 ...
+
+    SIGNOFF PASS exb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  slack        63 of 63 items passed, 604 s
+    PASS  power        4 of 4 items passed, 1028 s
+    PASS  lvs          7 of 7 items passed, 1738 s
+    PASS  ir           2 of 2 items passed, 2510 s
+            drop/VDD 0.89829 % (at most 1.9), 6.29 mV at g_bp[4].u_bp (124.974, 89.432)
+            drop/VSS 0.95914 % (at most 1.9), 6.71 mV at g_bp[3].u_bp (629.724, 264.285)
+    PASS  drc          3 of 3 items passed, 4074 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=401.88 period_ns=0.888 setup_slack_ns=0.027689 hold_slack_ns=0.007584 ...
+
+    block power: PASS, exb_bankport's sign-off power 43.32 mW is within the 44.00 mW that signoff/exb_top.toml gives each copy at the top
+    ir exb_bankport: PASS, worst drop 0.355% of the supply against 0.5%
+    ir exb_top: PASS, worst drop 0.959% of the supply against 1.9%
+    ir exb_top: PASS, worst drop 0.839% of the supply against 1.9%          (make check-top-ir)
+    vt: PASS, every level and the unit at or under 28% SLVT                  (0.81% of the unit)
+    flat timing SS: setup WNS 8.7 ps (TNS 0.0), hold WNS 16.0 ps (TNS 0.0)
+    flat timing FF: setup WNS 136.2 ps (TNS 0.0), hold WNS 7.2 ps (TNS 0.0)
+    scan: PASS, 36 chains of 179 to 1794 flops, every one of the 60965 scan flops shifted
+    fourstate: PASS (RTL and netlists)
+    views-check: func SS worst setup +19.4 ps, worst hold -2.4 ps; func FF worst setup +142.1 ps, worst hold -9.6 ps (all six sessions passed)
+
+With ``--release`` the lock check compared the locked limits, no level
+had an open item, and the record check held every figure of both levels
+to ``runs/signoff.csv`` (R15's partition and R16's top): all 35 items
+passed. Every figure above equals R15's and R16's, and the layout
+pictures drawn from R17's build are equal pixel for pixel to those of
+the first attempt. The views check's hold at FF, which it does not
+judge, stays as in R16 and open.
+
+CI (``make ci`` through ``.ci/run``) passed in a third fresh clone of
+commit 9adad69 with an empty HOME and an environment holding only PATH,
+TMPDIR and the kit's paths, from 15:33 to 15:48 while R18 ran
+(``ci: 5 passed, 0 failed``).
+
+Release 1.0 rebuilt (R18)
+-------------------------
+
+R14's drop data was lost with the machine, so release 1.0
+was rebuilt from its commit 1130bcc in a second fresh clone, with an
+empty build folder, on 8 threads, beside R17: both levels to GDS with
+``make LEVEL=exb_bankport final abstract`` and ``make LEVEL=exb_top
+final``, then ``signoff run signoff/exb_top.toml --only power,ir`` with
+its own ``--out``, then the same for the partition. It read::
+
+    exb_top        PASS  power  4 of 4 items passed, 578 s
+                   figures: power_mw=729.49
+                   drop/VDD 1.7304 % (at most 1.9), 12.1 mV at g_bp[4].u_bp (124.974, 89.432)
+                   drop/VSS 1.8479 % (at most 1.9), 12.9 mV at g_bp[3].u_bp (629.724, 264.285)
+    exb_bankport   figures: power_mw=83.961
+                   drop/VDD 0.494 % (at most 0.5), 3.46 mV at input2113 (55.701, 119.07)
+                   drop/VSS 0.39114 % (at most 0.5), 2.74 mV at clkbuf_5_0__f_clk (55.782, 111.78)
+
+the same power and drop as R14 at both levels, so release 1.0 still
+builds from its commit. The maps (``make report-ir-compare``), release
+1.0 (R18) on the left and 1.1 (R17) on the right, each on the scale of
+its level's drop limit, are ``runs/ir/bankport_r18_r17_VDD.png`` and
+``_VSS.png`` for the partition and ``runs/ir/top_r18_r17_VDD.png`` and
+``_VSS.png`` for the top.
+
+.. image:: ir/bankport_r18_r17_VDD.png
+
+.. image:: ir/top_r18_r17_VSS.png

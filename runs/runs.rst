@@ -356,12 +356,45 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,094 own
+   * - R17 release 1.1, make signoff SIGNOFF_FLAGS=--release in a fresh clone
+     - 9adad69
+     - exb_bankport
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS (0.343% and 0.355%, 43.32 mW); every figure equal to R15's
+     - +45.1
+     - 0
+     - +3.1
+     - 0
+     - 0 (sign-off)
+     - 4,184.5 cells
+     - 23,383
+   * - R17 release 1.1, make signoff SIGNOFF_FLAGS=--release in a fresh clone
+     - 9adad69
+     - exb_top
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS (0.898% and 0.959%); every own check passed; every figure equal to R16's
+     - +27.7
+     - 0
+     - +7.6
+     - 0
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,094 own
+   * - R18 release 1.0 rebuilt in a fresh clone, for its drop maps
+     - 1130bcc
+     - both
+     - RTL to GDS, sign-off's power and ir only at both levels: top 729.49 mW, 1.7304% and 1.8479%, equal to R14's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
 R15's figures for the partition and R16's for the top, written by
 their runs with ``--record``, with each SRAM counted once; the release
-run R17 compares with them.
+run R17 compared with them and matched every figure.
 
 Records
 -------
@@ -392,3 +425,8 @@ Records
 * ``r14_release.rst``: the top's M9 over the whole die, two trials, the
   ECO's fault at an output port, and the release run with both levels
   signed off.
+* ``r15_release.rst``: each SRAM counted once, the check of the
+  partition's power at the top, the partition's hot spot and its fix,
+  the top's hold-delay trim, the record runs R15 and R16, the release
+  run R17 with both levels signed off, and release 1.0 rebuilt (R18)
+  for the maps before and after.

@@ -15,36 +15,39 @@ spine rotator, APB3 registers).
 The routed top: four partitions north and four south of the spine, the
 scheduler at the west end and the rotator's multiplexers in its middle,
 and the port buffers in the strips between the partitions and the north
-and south die edges (run R16; the picture leaves the supply straps out).
+and south die edges (run R17; the picture leaves the supply straps out).
 
 ## Targets and results
 
-Release 1.1 is to be the commit that records R16's figures in `runs/signoff.csv`. Its figures come from the record runs
-R15 (the partition) and R16 (the top), `make signoff` in the checkout,
-unless a row names another run; its release run R17, `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone beside the checkout from an
-empty build folder, has not finished.
-Release 1.0 is commit 1130bcc (run R14) and stays buildable from it. The
-RTL is frozen at commit 101ae3e.
+Release 1.1 is commit 9adad69. Its release run R17, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit beside the
+checkout, from an empty build folder, gave SIGNOFF PASS at both levels
+and passed every own check, and every figure equalled those that the
+record runs R15 (the partition) and R16 (the top) wrote into
+`runs/signoff.csv`. The figures below are R17's unless a row names
+another run (record `runs/r15_release.rst`).
+Release 1.0 is commit 1130bcc (run R14) and stays buildable from it:
+rebuilt from that commit in run R18, its top gave R14's power and drop.
+The RTL is frozen at commit 101ae3e.
 
 | Target | Specification | Release 1.1 | Run | Release 1.0 (R14) |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +45.1 ps; top +27.7 ps; flat +8.7 ps | R15, R16 | +45.4; +11.7; +7.4 ps |
-| Hold at SS and FF | 0 or more | partition +3.3 ps at SS, +3.1 ps at FF; top +22.9 ps at SS, +7.6 ps at FF; flat +16.0 ps at SS, +7.2 ps at FF | R15, R16 | +5.2, +3.4; +24.0, +8.0; +15.4, +6.3 ps |
-| Clock skew across the hierarchy | 100 ps or less | 47.3 ps at SS, 27.2 ps at FF (flat run); mean arrivals of the two levels' registers 16.8 ps at SS and 6.1 ps at FF apart | R15, R16 | 36.2, 25.8 ps; 3.4, 3.0 ps apart |
-| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R15, R16 | 2,306.3 Gb/s |
+| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +45.1 ps; top +27.7 ps; flat +8.7 ps | R17 | +45.4; +11.7; +7.4 ps |
+| Hold at SS and FF | 0 or more | partition +3.3 ps at SS, +3.1 ps at FF; top +22.9 ps at SS, +7.6 ps at FF; flat +16.0 ps at SS, +7.2 ps at FF | R17 | +5.2, +3.4; +24.0, +8.0; +15.4, +6.3 ps |
+| Clock skew across the hierarchy | 100 ps or less | 47.3 ps at SS, 27.2 ps at FF (flat run); mean arrivals of the two levels' registers 16.8 ps at SS and 6.1 ps at FF apart | R17 | 36.2, 25.8 ps; 3.4, 3.0 ps apart |
+| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R17 | 2,306.3 Gb/s |
 | Minimum-size packets per port | above 297.6 Mpps | 492.7 Mpps | R03, minpkt run | |
 | Read slot to slice staged | 8 cycles at most | 7 cycles, asserted in the RTL | bench | |
-| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R15, R16 | the same |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 in control (18 by its own bench, two others proved equivalent) | R15, R16 | partition 18 of 20 |
-| Power on the virus run, each SRAM counted once at the specification's figure | | partition 43.32 mW (macros 25.50 mW: 24.5 mW and 1.0 mW on the nets they drive); top's own cells 49.9 mW; unit 396.5 mW; top's sign-off 401.9 mW with each partition at 44 mW | R15, R16 | 83.96 mW (macros 66.13 mW, counted twice); 49.5 mW; 721.2 mW |
-| Static IR, partition | 0.5% per rail; release target 0.45% | 0.343% VDD, 0.355% VSS | R15, R16 | 0.494%, 0.391% |
-| Static IR, top to the partitions' pins | 1.9% per rail; release target 1.71% | 0.898% VDD, 0.959% VSS | R15, R16 | 1.730%, 1.848% |
-| Static IR, unit at 1.25 times the virus power | 3% per rail; release target 2.70% | 1.55% VDD, 1.64% VSS | R15, R16 | 2.78%, 2.80% |
+| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R17 | the same |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; partition 30 of 30, and 18 of 20 in control with the other two proved equivalent (90%) | R17 | partition 18 of 20 |
+| Power on the virus run, each SRAM counted once at the specification's figure | | partition 43.32 mW (macros 25.50 mW: 24.5 mW and 1.0 mW on the nets they drive); top's own cells 49.9 mW; unit 396.5 mW; top's sign-off 401.9 mW with each partition at 44 mW | R17 | 83.96 mW (macros 66.13 mW, counted twice); 49.5 mW; 721.2 mW |
+| Static IR, partition | 0.5% per rail; release target 0.45% | 0.343% VDD, 0.355% VSS | R17 | 0.494%, 0.391% |
+| Static IR, top to the partitions' pins | 1.9% per rail; release target 1.71% | 0.898% VDD, 0.959% VSS | R17 | 1.730%, 1.848% |
+| Static IR, unit at 1.25 times the virus power | 3% per rail; release target 2.70% | 1.55% VDD, 1.64% VSS (1.25 times the sum of the two levels' drops) | R17 | 2.78%, 2.80% |
 | Outline | partition 19,580 um², top 253,100 um² at most | 19,386.5 um², 250,589.5 um² | R15, R16 | the same |
 | Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,847 | R15, R16 | 18,847 |
 | Unit placed cells | about 209,000 | 8 x 23,392 + 33,094 = 220,230, of which 15,102 are delay cells (`make report-delay-cells`) | R15, R16 | 220,722 |
-| SLVT share | 28% at most | 0.81% of the unit (`make check-vt`) | R15, R16 | 2.03% |
+| SLVT share | 28% at most | 0.81% of the unit (`make check-vt`) | R17 | 2.03% |
 
 The release targets, a tenth of each drop share kept as margin and no
 slack more than 5 ps worse than release 1.0's without a recorded cause,
@@ -67,9 +70,13 @@ What changed from release 1.0 (record `runs/r15_release.rst`):
 
 ## What is closed and what is open
 
-Both levels passed their whole sign-off with `--record` (R15: partition
-28 passed; R16: top 29 passed, SIGNOFF PASS at both). The release
-run R17 with `--release` had not finished when this was written.
+Release 1.1 is signed off: in the release run R17 (commit 9adad69,
+fresh clone, empty build folder) the sign-off gave SIGNOFF PASS with
+`--release` at both levels (partition 29 checks passed, top 30, the
+lock and record checks among them), and the target's own checks all
+passed. Excerpts are in `runs/r15_release.rst`, and the maps of each
+rail at each level, release 1.0 (rebuilt in run R18) beside 1.1 (R17),
+in `runs/ir/bankport_r18_r17_*.png` and `runs/ir/top_r18_r17_*.png`.
 
 * The drop meets every release target on both rails at both levels, on
   the corrected power.
@@ -79,8 +86,9 @@ run R17 with `--release` had not finished when this was written.
   drop check pass.
 * No locked limit misstates the requirements; nothing fails, so
   `signoff/pending` and `tb/pending` do not exist.
-* CI: `make ci` passed in a fresh clone of commit 700c293 with an empty HOME
-  and an otherwise empty environment (`ci: 5 passed, 0 failed`).
+* CI: `make ci` passed in fresh clones of commits 700c293 and 9adad69
+  with an empty HOME and an otherwise empty environment (`ci: 5 passed,
+  0 failed`).
 
 Open, in order of weight:
 
