@@ -95,9 +95,16 @@ Open, in order of weight:
 * The views check times the top's views inside a chip with the
   chip-level constraints, and reports slack without judging it. It reads
   -9.6 ps of hold at FF (-2.4 ps at SS) on the output `desc_credit[3]`
-  (release 1.0: +1.2 ps), where the chip's constraints ask the output
-  to hold 0 ps after the view's earliest clock insertion. The top's own
-  sign-off, with its own output budget, passes hold there.
+  (release 1.0: +1.2 ps). For hold, the chip's constraints take the
+  outside capture clock at the view's latest clock insertion (330.7 ps
+  at FF, 530.2 ps at SS) plus 8 ps of uncertainty, while the view gives
+  `desc_credit[3]` 329.0 ps (535.7 ps) from the clock pin; the view's
+  earliest insertion is 42.9 ps (70.0 ps) before its latest, and this
+  output's earliest clock-to-output lies within that spread, so it fails
+  that bound (R17's `build/views/check/func_*.log`); why it moved from
+  release 1.0 was not traced.
+  The top's own sign-off, whose output budget follows the mean register
+  arrival, passes hold there.
 * The top's registers are clocked 16.8 ps earlier than the partitions'
   on average at SS (3.4 ps in release 1.0): the top was rebuilt from
   synthesis on the partition's new views, and its tree came out shorter.
