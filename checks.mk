@@ -17,9 +17,10 @@ include tools/tools.mk
 endif
 
 .PHONY: check-top-ir checks check-fourstate check-vt check-ir-map check-flat-timing check-scan-flush check-selftest \
-  check-block-power
+  check-block-power check-clock-contract
 
-checks: check-fourstate check-vt check-ir-map check-top-ir check-flat-timing check-scan-flush check-block-power
+checks: check-fourstate check-vt check-ir-map check-top-ir check-flat-timing check-clock-contract check-scan-flush \
+  check-block-power
 
 # control outputs after reset, in the RTL and in the netlists with the kit's cell models
 FOURSTATE_NETLISTS ?= $(call check_netlist,exb_bankport) $(call check_netlist,exb_top)
@@ -172,12 +173,15 @@ FLAT_BLOCK_NETLIST ?= $(call check_netlist,exb_bankport)
 FLAT_SDC ?= constraints/exb_top.sdc
 FLAT_SKEW_LIMIT := 100
 
-flat_run = FLAT_CORNER=$(1) FLAT_JUDGE="$(2)" FLAT_LIBS="$(call check_libs,$(1))" FLAT_OUT=$(CHECK_DIR)/flat/$(1) \
+FLAT_CONTRACT ?= constraints/clock_contract.tcl
+
+flat_run = FLAT_CORNER=$(1) FLAT_JUDGE="$(2)" FLAT_LIBS="$(call check_libs,$(1))" FLAT_OUT=$(CHECK_DIR)/$(or $(3),flat)/$(1) \
+  FLAT_CONTRACT=$(FLAT_CONTRACT) \
   FLAT_TOP=exb_top FLAT_BLOCK=exb_bankport FLAT_PARTITIONS=8 FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_SDC=$(FLAT_SDC) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
   FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(call check_spef,exb_top,$(1))) \
   FLAT_BLOCK_SPEF=$(or $(FLAT_BLOCK_SPEF),$(call check_spef,exb_bankport,$(1))) \
-  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat/$(1).log 2>&1
+  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECK_DIR)/$(or $(3),flat)/$(1).log 2>&1
 
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)/flat
@@ -186,6 +190,20 @@ check-flat-timing:
 	grep -E '^(flat timing|Error)' $(CHECK_DIR)/flat/SS.log || echo "flat timing SS: FAIL, no result, log in $(CHECK_DIR)/flat/SS.log"; \
 	$(call flat_run,FF,hold) || status=1; \
 	grep -E '^(flat timing|Error)' $(CHECK_DIR)/flat/FF.log || echo "flat timing FF: FAIL, no result, log in $(CHECK_DIR)/flat/FF.log"; \
+	exit $$status
+
+# the clock contract on the built layout: each level's mean register arrival in the unit, flat, at SS, TT and FF,
+# within the contract's tolerance of its latency, and the two levels within its distance of each other
+contract_run = $(call flat_run,$(1),contract,contract) || status=1; \
+  grep -E '^(clock contract|Error)' $(CHECK_DIR)/contract/$(1).log || \
+    { echo "clock contract $(1): FAIL, no result, log in $(CHECK_DIR)/contract/$(1).log"; status=1; }
+
+check-clock-contract:
+	@mkdir -p $(CHECK_DIR)/contract
+	@status=0; \
+	$(call contract_run,SS); \
+	$(call contract_run,TT); \
+	$(call contract_run,FF); \
 	exit $$status
 
 # scan shift through every chain of the partition and of the whole unit
@@ -225,6 +243,11 @@ check-selftest:
 	  FLAT_TOP_NETLIST=tests/checks/flat_timing/exb_top.v FLAT_BLOCK_NETLIST=tests/checks/flat_timing/exb_bankport.v \
 	  FLAT_TOP_SPEF=$(SELFTEST)/flat_spef/exb_top.spef FLAT_BLOCK_SPEF=$(SELFTEST)/flat_spef/exb_bankport.spef \
 	  FLAT_SDC=tests/checks/flat_timing/exb_top.sdc || status=1; \
+	$(CHECK_EXPECT) fail clock-contract $(SELFTEST)/contract.log 'clock contract SS: clk .*FAIL, top outside' \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MK) check-clock-contract CHECK_DIR=$(SELFTEST) \
+	  FLAT_TOP_NETLIST=tests/checks/flat_timing/exb_top.v FLAT_BLOCK_NETLIST=tests/checks/flat_timing/exb_bankport.v \
+	  FLAT_TOP_SPEF=$(SELFTEST)/flat_spef/exb_top.spef FLAT_BLOCK_SPEF=$(SELFTEST)/flat_spef/exb_bankport.spef \
+	  FLAT_SDC=tests/checks/flat_timing/exb_top.sdc || status=1; \
 	$(CHECK_EXPECT) fail block-power-lowered $(SELFTEST)/block_power_lowered.log 'block power: FAIL, .*42.40 mW exceeds the 42.00' \
 	  python3 scripts/check_block_power.py --report tests/checks/block_power/report.json \
 	  --config tests/checks/block_power/lowered.toml --block exb_bankport || status=1; \
@@ -243,3 +266,19 @@ check-selftest:
 	  python3 scripts/scan_flush.py tests/checks/scan_flush/unstitched/exb_bankport.v --top exb_bankport --chains 4 \
 	  --sim $(CHECK_SIM) --out $(SELFTEST)/scan_bad || status=1; \
 	exit $$status
+
+# the descriptor link's desc_credit[3] (hold at FF and SS) and desc_addr[6] (setup at SS) on a build's routed top,
+# with the port register's place and clock arrival against the top's mean (a report): make report-port-paths
+# PORT_BUILD=DIR, such as a release's build
+PORT_BUILD ?= $(BUILD)
+port_run = PORT_CORNER=$(1) PORT_LIBS="$(call check_libs,$(1)) $(PORT_BUILD)/exb_bankport/abstract/exb_bankport_$(1).lib" \
+  PORT_DB=$(PORT_BUILD)/exb_top/final/exb_top.odb PORT_SPEF=$(PORT_BUILD)/exb_top/final/exb_top.spef \
+  PORT_SDC=constraints/exb_top.sdc $(PNR) scripts/port_paths.tcl > $(CHECK_DIR)/ports/$(1).log 2>&1; \
+  grep -E '^(port paths|Error)' $(CHECK_DIR)/ports/$(1).log; \
+  grep -q 'setup, register' $(CHECK_DIR)/ports/$(1).log || { echo "port paths $(1): FAIL, log in $(CHECK_DIR)/ports/$(1).log"; exit 1; }
+
+.PHONY: report-port-paths
+report-port-paths:
+	@mkdir -p $(CHECK_DIR)/ports
+	@$(call port_run,SS)
+	@$(call port_run,FF)

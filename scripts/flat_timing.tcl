@@ -209,8 +209,69 @@ dict for {cell time} $arrival {
 }
 close $report
 
-# verdict
+# the clock contract: each level's mean register arrival within the contract's tolerance of its latency at this
+# corner, and the two levels' means within the contract's distance of each other (FLAT_JUDGE contract)
 set misses {}
+if {"contract" in $::env(FLAT_JUDGE)} {
+  if {![info exists ::env(FLAT_CONTRACT)] || ![file readable $::env(FLAT_CONTRACT)]} {
+    fail_input "no clock contract to judge against (FLAT_CONTRACT)"
+  }
+  source $::env(FLAT_CONTRACT)
+  if {!$routed} {
+    lappend misses "contract, with ideal clocks"
+  }
+  set means {}
+  if {[dict get $level_count top] && [dict get $level_count partitions]} {
+    dict set means clk top [expr {[dict get $level_sum top] / [dict get $level_count top]}]
+    dict set means clk partitions [expr {[dict get $level_sum partitions] / [dict get $level_count partitions]}]
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock pclk -edge_triggered -clock_pins] {
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    incr count
+  }
+  if {$count} {
+    dict set means pclk top [expr {$sum / $count}]
+  }
+  foreach clock [dict keys $::clock_contract] {
+    set latency [contract_latency $clock $corner]
+    set tolerance [contract_tolerance $clock $corner]
+    if {![dict exists $means $clock]} {
+      puts "clock contract $corner: FAIL, $clock has no registers at both levels to measure"
+      lappend misses "contract: $clock not measured"
+      continue
+    }
+    set outside {}
+    set figures {}
+    dict for {level mean} [dict get $means $clock] {
+      lappend figures [format "%s %.1f ps" $level $mean]
+      if {abs($mean - $latency) > $tolerance} {
+        lappend outside $level
+      }
+    }
+    set apart 0.0
+    set levels "the top's registers alone"
+    if {[dict size [dict get $means $clock]] == 2} {
+      set apart [expr {abs([dict get $means $clock top] - [dict get $means $clock partitions])}]
+      set levels [format "levels %.1f ps apart (at most %s)" $apart $::clock_contract_levels_apart]
+    }
+    set line [format "clock contract %s: %s mean register arrival %s, contract %s ps within %s, %s" \
+      $corner $clock [join $figures {, }] $latency $tolerance $levels]
+    set reasons [lmap level $outside {format "%s outside the tolerance" $level}]
+    if {$apart > $::clock_contract_levels_apart} {
+      lappend reasons "levels too far apart"
+    }
+    if {[llength $reasons]} {
+      puts "$line: FAIL, [join $reasons {, }]"
+      lappend misses "contract: $clock"
+    } else {
+      puts "$line: PASS"
+    }
+  }
+}
+
+# verdict
 if {"setup" in $::env(FLAT_JUDGE) && $setup < 0} {
   lappend misses "setup"
 }
