@@ -35,7 +35,7 @@ export NUM_CORES PLATFORM_DIR SDC_FILE DONT_USE_CELLS TECH_LEF
 export LIB_FILES := $(SLOW_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS)
 export CHANNEL WEST_MARGIN EDGE_ROWS CORE_UTILIZATION WIDTH_EXCESS MACRO_HALO TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
-export BLOCK_NAME BLOCK_LEFS GROUTE_HOLD_REPAIR
+export BLOCK_NAME BLOCK_LEFS GROUTE_HOLD_REPAIR BLOCK_LATENCY_SS BLOCK_LATENCY_FF
 
 .PHONY: synth floorplan grid scan place stitch cts groute route eco final image abstract early check floorplan-check equiv ci-flow clean signoff
 .DELETE_ON_ERROR:
@@ -86,7 +86,8 @@ $(OUT)/9_route.odb: $(OUT)/8_groute.odb flow/route.tcl flow/corners.tcl flow/$(L
 	$(TWO_CORNERS) $(PNR) flow/route.tcl > $(OUT)/9_route.log 2>&1
 
 # slew and supply repairs on the routed layout
-$(OUT)/9_eco.odb: $(OUT)/9_route.odb flow/$(LEVEL)/eco.tcl flow/eco.tcl flow/corners.tcl flow/$(LEVEL)/config.mk
+$(OUT)/9_eco.odb: $(OUT)/9_route.odb flow/$(LEVEL)/eco.tcl flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl \
+  flow/$(LEVEL)/config.mk $(BLOCK_LATENCY_SS) $(BLOCK_LATENCY_FF)
 	$(TWO_CORNERS) $(PNR) flow/$(LEVEL)/eco.tcl > $(OUT)/9_eco.log 2>&1
 
 # fill, the final DEF and netlist, and the GDS merged with the cells' and the blocks' layouts
@@ -126,12 +127,19 @@ $(OUT)/%.equiv: $(OUT)/%.odb $(RTL_FILES) tools/equiv.sh
 ci-flow:
 	$(MAKE) LEVEL=exb_bankport place check equiv
 
-# views of the routed block, one corner a session, from an SDC without port drivers
-abstract: $(OUT)/abstract/$(LEVEL)_SS.lib $(OUT)/abstract/$(LEVEL)_TT.lib $(OUT)/abstract/$(LEVEL)_FF.lib
-$(OUT)/abstract/$(LEVEL)_%.lib: $(OUT)/final/$(LEVEL).def flow/abstract.tcl
+# views of the routed block, one mode and corner a session, from an SDC without port drivers: the partition's in
+# functional mode, which the top reads (LEVEL_CORNER.lib), and the top's in each mode (LEVEL_MODE_CORNER.lib), since its
+# scan ports are timed at 100 MHz in shift mode; the functional session writes the parasitics and the LEF
+MODES := func shift mbist
+VIEW_MODES := $(if $(filter exb_top,$(LEVEL)),$(MODES:%=%_))
+SPEF_MODE := $(if $(VIEW_MODES),func_)
+abstract: $(foreach mode,$(or $(VIEW_MODES),-),$(foreach corner,SS TT FF,$(OUT)/abstract/$(LEVEL)_$(mode:-=)$(corner).lib))
+$(OUT)/abstract/$(LEVEL)_%.lib: $(OUT)/final/$(LEVEL).def flow/abstract.tcl $(SDC_FILE)
 	@mkdir -p $(@D)
-	@echo "abstract of $(LEVEL) at $*, log in $(OUT)/abstract/$*.log"
-	@CORNER=$* LIB_FILES="$(call corner_libs,$*)" $(PNR) flow/abstract.tcl > $(OUT)/abstract/$*.log 2>&1
+	@echo "abstract of $(LEVEL) $*, log in $(OUT)/abstract/$*.log"
+	@CORNER=$(lastword $(subst _, ,$*)) SIGNOFF_MODE=$(if $(findstring _,$*),$(firstword $(subst _, ,$*)),func) \
+	  VIEW_NAME=$(LEVEL)_$* LIB_FILES="$(call corner_libs,$(lastword $(subst _, ,$*)))" $(PNR) flow/abstract.tcl \
+	  > $(OUT)/abstract/$*.log 2>&1
 
 # pictures of the placed and the routed layout
 image: $(OUT)/5_place.png $(OUT)/final/$(LEVEL).png
@@ -158,9 +166,9 @@ $(OUT)/abstract_placed/$(LEVEL)_%.lib: $(OUT)/5_place.odb flow/abstract_placed.t
 # hand-off views of a level, from its final and abstract targets
 VIEWS := $(BUILD)/views/$(LEVEL)
 VIEW_LOGS := $(OUT)/views
-MODES := func shift mbist
 VIEW_FILES := $(foreach kind,gds lef v odb,$(VIEWS)/$(LEVEL).$(kind)) \
-              $(foreach corner,SS TT FF,$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) \
+              $(foreach corner,SS TT FF,$(VIEWS)/$(LEVEL)_$(corner).spef \
+                $(foreach mode,$(or $(VIEW_MODES),-),$(VIEWS)/$(LEVEL)_$(mode:-=)$(corner).lib)) \
               $(MODES:%=$(VIEWS)/$(LEVEL)_%.sdc)
 
 .PHONY: views level-views views-check
@@ -181,8 +189,8 @@ $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).odb: $(VIEWS)/$(LEVEL).%: $(OUT)/final/$(L
 	@mkdir -p $(@D)
 	cp $(OUT)/final/$(LEVEL).$* $@
 
-# the SS session of abstract writes the LEF
-$(VIEWS)/$(LEVEL).lef: $(OUT)/abstract/$(LEVEL)_SS.lib
+# the functional SS session of abstract writes the LEF
+$(VIEWS)/$(LEVEL).lef: $(OUT)/abstract/$(LEVEL)_$(SPEF_MODE)SS.lib
 	@mkdir -p $(@D)
 	cp $(OUT)/abstract/$(LEVEL).lef $@
 
@@ -190,7 +198,7 @@ $(VIEWS)/$(LEVEL)_%.lib: $(OUT)/abstract/$(LEVEL)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(LEVEL)_%.spef: $(OUT)/abstract/$(LEVEL)_%.lib
+$(VIEWS)/$(LEVEL)_%.spef: $(OUT)/abstract/$(LEVEL)_$(SPEF_MODE)%.lib
 	@mkdir -p $(@D)
 	cp $(OUT)/abstract/$(LEVEL)_$*.spef $@
 
@@ -200,18 +208,29 @@ $(VIEWS)/$(LEVEL)_%.sdc: $(OUT)/final/$(LEVEL).def $(SDC_FILE) flow/views_sdc.tc
 	@echo "constraints of $(LEVEL) in $* mode, log in $(VIEW_LOGS)/$*.sdc.log"
 	@SIGNOFF_MODE=$* SDC_VIEW=$@ $(TWO_CORNERS) $(PNR) flow/views_sdc.tcl > $(VIEW_LOGS)/$*.sdc.log 2>&1
 
-# the top's views read back into a chip of the top alone, every mode at SS and FF
+# the top's views read back into a chip of the top alone, each mode with its own view at SS and FF, with the outside
+# logic clocked at the clock contract's latency, and judged: setup at SS, hold at SS and FF; then one session on a
+# contract 200 ps late, which must fail on hold, and the other modes' arcs compared with the functional view's
 TOP_VIEWS ?= $(BUILD)/views/exb_top
 CHIP_SDC ?= constraints/exb_chip.sdc
 CHIP_CHECK := $(BUILD)/views/check
+CHIP_RUN = SIGNOFF_MODE=$(1) CORNER=$(2) TOP_VIEWS=$(TOP_VIEWS) CHIP_SDC=$(CHIP_SDC) \
+  sta -no_init -no_splash -threads 1 -exit flow/views_check.tcl
 views-check: views
 	@mkdir -p $(CHIP_CHECK)
 	@status=0; \
 	for mode in $(MODES); do \
 	  for corner in SS FF; do \
-	    SIGNOFF_MODE=$$mode CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) CHIP_SDC=$(CHIP_SDC) \
-	      sta -no_init -no_splash -threads 1 -exit flow/views_check.tcl > $(CHIP_CHECK)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    $(call CHIP_RUN,$$mode,$$corner) > $(CHIP_CHECK)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E "^(views-check:|Error)" $(CHIP_CHECK)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	tests/checks/expect.sh fail views-check-late-contract $(CHIP_CHECK)/late_contract.log 'views-check: FAIL hold slack' \
+	  env CLOCK_CONTRACT=tests/checks/views/late_contract.tcl $(call CHIP_RUN,func,FF) || status=1; \
+	for mode in $(filter-out func,$(MODES)); do \
+	  for corner in SS TT FF; do \
+	    python3 scripts/compare_views.py $(TOP_VIEWS)/exb_top_$${mode}_$$corner.lib $(TOP_VIEWS)/exb_top_func_$$corner.lib \
+	      || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -234,8 +253,8 @@ signoff: sram-views
 	status=0; \
 	signoff run signoff/exb_bankport.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exb_bankport || status=1; \
 	signoff run signoff/exb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exb_top || status=1; \
-	$(MAKE) -k check-block-power check-ir-map check-top-ir check-vt check-flat-timing check-scan-flush check-fourstate \
-	  views-check || status=1; \
+	$(MAKE) -k check-block-power check-ir-map check-top-ir check-vt check-flat-timing check-clock-contract check-scan-flush \
+	  check-fourstate views-check || status=1; \
 	exit $$status
 
 # the SRAMs' views for the sign-off: the platform's, with their power removed, since the specification counts each

@@ -13,13 +13,13 @@ create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [get_clocks {clk pclk}]
 
-# the logic around the top launches and captures at the top's register arrival, which the view gives as the early
-# and late clock tree path of each clock pin (view_insertion comes from the check's script)
+# the logic around the top launches and captures at the latency of the unit's clock contract at this corner (Galana-EXB
+# interface, section Clock contract), behind the clock pins as the chip balances its tree to them
+source [expr {[info exists ::env(CLOCK_CONTRACT)] ? $::env(CLOCK_CONTRACT) : "constraints/clock_contract.tcl"}]
 create_clock -name clk_outside -period $period
 create_clock -name pclk_outside -period 10000
 foreach clock {clk pclk} {
-  set_clock_latency -min [view_insertion $clock min] [get_clocks ${clock}_outside]
-  set_clock_latency -max [view_insertion $clock max] [get_clocks ${clock}_outside]
+  set_clock_latency [contract_latency $clock $::env(CORNER)] [get_clocks ${clock}_outside]
 }
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -40,8 +40,9 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_mode]
 }
 
-# port drive and load; the clock pins stay undriven, so that the view's insertion counts from their edge
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# port drive and load; the clock pins too, since the contract counts from an edge at the driver's input, as the
+# sign-off does
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # descriptor link and core status

@@ -8,30 +8,17 @@ proc fail {message} {
   set ::failed 1
 }
 
-# the top's view and the port drivers of one corner
+# the top's view of this mode and the port drivers of one corner
 read_liberty [lindex [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*] 0]
-set view_lib $views/exb_top_$corner.lib
+set view_name exb_top_${mode}_$corner
+set view_lib $views/$view_name.lib
 read_liberty $view_lib
 read_verilog flow/exb_chip.v
 link_design exb_chip
 
-# the early or late clock tree path of a clock pin at its zero-slew entry
-proc view_insertion {clock side} {
-  set file [open $::view_lib]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$clock\")" $text]
-  set pattern [format {%s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.e]+)} $side]
-  if {$start < 0 || ![regexp -start $start $pattern $text -> insertion]} {
-    error "$::view_lib gives no $side clock tree path for $clock"
-  }
-  puts "views-check: $clock $side insertion $insertion ps"
-  return $insertion
-}
-
 # every chip port on a pin of the top's cell
 set cell [get_lib_cells -quiet -of_objects [get_cells u_top]]
-if {$cell eq "" || [get_full_name $cell] ne "exb_top_$corner/exb_top"} {
+if {$cell eq "" || [get_full_name $cell] ne "$view_name/exb_top"} {
   fail "u_top is not linked to exb_top of $view_lib"
 }
 set ports [get_ports *]
@@ -138,13 +125,29 @@ set on_paths [expr {[llength $ports] - [llength $clock_ports] - [llength $held] 
 puts "views-check: $on_paths ports on constrained paths, [llength $clock_ports] clocks ([join $clock_ports]),\
   [llength $held] held ([join $held]), [llength $unused] unused in the netlist ([join [lsort -dictionary $unused]])"
 
-# worst setup and hold at this corner
+# worst setup and hold at this corner, judged: setup at SS, hold at SS and FF
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 report_tns
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "views-check: %s %s worst setup %+.1f ps, worst hold %+.1f ps" $mode $corner $setup $hold]
+foreach {side label} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    fail "no $label path found"
+    continue
+  }
+  puts [format "views-check: %s %s worst %s path from %s to %s, %+.1f ps" $mode $corner $label \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+if {$corner eq "SS" && $setup < 0} {
+  fail [format "setup slack %+.1f ps at SS" $setup]
+}
+if {$corner in {SS FF} && $hold < 0} {
+  fail [format "hold slack %+.1f ps at %s" $hold $corner]
+}
 
 if {$failed} {
   puts "views-check: $mode $corner FAILED"

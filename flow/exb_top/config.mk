@@ -31,6 +31,9 @@ BLOCK_LIBS_SS := $(BP_VIEWS)/exb_bankport_SS.lib
 BLOCK_LIBS_TT := $(BP_VIEWS)/exb_bankport_TT.lib
 BLOCK_LIBS_FF := $(BP_VIEWS)/exb_bankport_FF.lib
 BLOCK_GDS := $(BUILD)/exb_bankport/final/exb_bankport.gds
+# the partition's mean register latency behind its clock pin against the pin's slew, to which the ECO balances the tree
+BLOCK_LATENCY_SS := $(BP_VIEWS)/exb_bankport_SS.latency
+BLOCK_LATENCY_FF := $(BP_VIEWS)/exb_bankport_FF.latency
 
 # the routed layout takes the ECO stage before fill
 FINAL_FROM := 9_eco

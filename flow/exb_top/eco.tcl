@@ -6,6 +6,15 @@ load_checkpoint 9_route
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# the top's registers to the partitions' mean register arrival, before the repairs, which then see the final tree
+source flow/clock_balance.tcl
+set latency_tables [dict create ss [block_latency_table $::env(BLOCK_LATENCY_SS) clk] \
+  ff [block_latency_table $::env(BLOCK_LATENCY_FF) clk]]
+extract_round balance0 0 0
+balance_clock clk $latency_tables {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 2
+
 # the estimates of the earlier stages put the top's clock latency about 40 ps above the extracted one, so the last
 # setup and hold misses are repaired on the extracted wires; design repair stays off, because over the partitions it
 # buffers some 1,800 nets that no limit asks for, and the margins cover the 4 ps of setup and 6 ps of hold by which

@@ -1,0 +1,256 @@
+# The top's registers are clocked at the partitions' mean register arrival, which the clock contract fixes (Galana-EXB
+# interface, section Clock contract). On the routed and extracted layout, the partitions' mean is the arrival at each
+# partition's clock pin plus the partition's own mean register latency behind that pin at the pin's slew (its views'
+# latency table); the top's registers are then delayed by one buffer in front of every branch of the tree that feeds
+# only top registers, of the size that leaves the two means closest at SS and FF together.
+
+# {slew latency ...} of one clock of a block at one corner, from its views' latency table
+proc block_latency_table {file clock} {
+  if {![file readable $file]} {
+    error "clock balance: can't read the block latency table $file"
+  }
+  set rows {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> name slew latency] && $name eq $clock} {
+      lappend rows [list $slew $latency]
+    }
+  }
+  close $handle
+  if {[llength $rows] < 2} {
+    error "clock balance: $file has no latency rows for $clock"
+  }
+  return [lsort -real -index 0 $rows]
+}
+
+proc interpolate {rows x} {
+  set last [expr {[llength $rows] - 1}]
+  for {set i 0} {$i < $last} {incr i} {
+    lassign [lindex $rows $i] x0 y0
+    lassign [lindex $rows [expr {$i + 1}]] x1 y1
+    if {$x <= $x1 || $i == $last - 1} {
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+# the block instances on a clock, and the mean register arrival of the top's registers and of the blocks' at a corner
+proc level_means {clock corner tables} {
+  set top [mean_clock_arrival $clock $corner]
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet [get_full_name [get_cells [$inst getName]]]/$clock]
+    if {$pin eq ""} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+      error "clock balance: no arrival at [get_full_name $pin] at $corner"
+    }
+    # the slew at the pin: the least over the corners is the fast one's, the most the slow one's
+    set slew [get_property $pin [expr {$corner eq "ff" ? "slew_min_rise" : "slew_max_rise"}]]
+    set latency [interpolate [dict get $tables $corner] $slew]
+    set sum [expr {$sum + ($early + $late) / 2.0 + $latency}]
+    incr count
+  }
+  if {!$count} {
+    error "clock balance: no block on $clock"
+  }
+  return [list $top [expr {$sum / $count}]]
+}
+
+proc report_means {clock tables label} {
+  set gaps {}
+  foreach corner {ss ff} {
+    lassign [level_means $clock $corner $tables] top blocks
+    puts [format "clock balance: %s, %s at %s: top's registers %.1f ps, partitions' %.1f ps, %+.1f ps apart" \
+      $label $clock $corner $top $blocks [expr {$top - $blocks}]]
+    dict set gaps $corner [expr {$top - $blocks}]
+  }
+  return $gaps
+}
+
+# the nets of a clock's tree and, for each, whether a block lies below it
+proc clock_subtree {net below} {
+  upvar $below has_block
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set found 1
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          if {[clock_subtree [$out getNet] has_block]} {
+            set found 1
+          }
+        }
+      }
+    }
+  }
+  dict set has_block [$net getName] $found
+  return $found
+}
+
+# the loads of each net that feeds a block and, beside it, branches or registers with no block below them
+proc register_branches {clock} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set has_block {}
+  clock_subtree $root has_block
+  set branches {}
+  dict for {name found} $has_block {
+    if {!$found} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set out_net ""
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set out_net [[$out getNet] getName]
+          }
+        }
+      }
+      if {$out_net eq "" || ![dict get $has_block $out_net]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads]} {
+      dict set branches $name $loads
+    }
+  }
+  return $branches
+}
+
+# one buffer in front of each register branch, at the middle of its loads; returns the new instances
+proc insert_branch_buffers {branches master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added {}
+  set index 0
+  dict for {name loads} $branches {
+    incr index
+    set net [$block findNet $name]
+    set cell [odb::dbInst_create $block $master "clock_balance_$index"]
+    set wire [odb::dbNet_create $block "clknet_balance_$index"]
+    $wire setSigType CLOCK
+    set xs 0
+    set ys 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $wire
+    $cell setLocation [expr {int($xs / [llength $loads])}] [expr {int($ys / [llength $loads])}]
+    $cell setPlacementStatus PLACED
+    lappend added $cell
+  }
+  return $added
+}
+
+# the size of the branch buffers that leaves the two levels' means closest at both corners, judged on the extracted
+# wires with each size swapped in; sizes that change the footprint are placed and routed again afterwards
+proc best_branch_buffer {clock tables cells sizes} {
+  set best ""
+  set best_gap 1e9
+  foreach size $sizes {
+    foreach cell $cells {
+      replace_cell $cell $size
+    }
+    set gaps [report_means $clock $tables "with $size"]
+    set gap [tcl::mathfunc::max {*}[lmap value [dict values $gaps] {expr {abs($value)}}]]
+    if {$gap < $best_gap} {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  foreach cell $cells {
+    replace_cell $cell $best
+  }
+  puts [format "clock balance: %d branch buffers of %s, the two levels at most %.1f ps apart" [llength $cells] $best $best_gap]
+  return $best
+}
+
+proc balance_clock {clock tables sizes threshold} {
+  set gaps [report_means $clock $tables "as routed"]
+  set top_early [expr {-[dict get $gaps ss]}]
+  if {$top_early < $threshold} {
+    puts [format "clock balance: the top's registers are %.1f ps from the partitions' at SS, under %s ps; no change" \
+      [expr {-$top_early}] $threshold]
+    return
+  }
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set branches [register_branches $clock]
+  puts "clock balance: [dict size $branches] nets feed register branches beside the partitions"
+  set cells [insert_branch_buffers $branches [lindex $sizes 0]]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach cell $cells {
+    lappend touched {*}[wired_nets $cell]
+  }
+  destroy_wires $touched
+  route_again
+  extract_round balance1 0 0
+
+  # the size that fits best, placed and routed again if it differs from the first
+  set best [best_branch_buffer $clock $tables $cells $sizes]
+  if {$best ne [lindex $sizes 0]} {
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach cell $cells {
+      lappend touched {*}[wired_nets $cell]
+    }
+    destroy_wires $touched
+    route_again
+    extract_round balance2 0 0
+  }
+  report_means $clock $tables "balanced"
+}
