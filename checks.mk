@@ -267,8 +267,8 @@ check-selftest:
 	  --sim $(CHECK_SIM) --out $(SELFTEST)/scan_bad || status=1; \
 	exit $$status
 
-# the descriptor link's desc_credit[3] (hold at FF and SS) and desc_addr[6] (setup at SS) on a build's routed top,
-# with the port register's place and clock arrival against the top's mean (a report): make report-port-paths
+# the descriptor link's desc_credit[3] (hold) and desc_addr[6] (setup) on a build's routed top at SS, TT and FF,
+# with the port register's place and clock arrival against the top's mean, and the partitions' clock pins (a report): make report-port-paths
 # PORT_BUILD=DIR, such as a release's build
 PORT_BUILD ?= $(BUILD)
 port_run = PORT_CORNER=$(1) PORT_LIBS="$(call check_libs,$(1)) $(PORT_BUILD)/exb_bankport/abstract/exb_bankport_$(1).lib" \
@@ -281,4 +281,5 @@ port_run = PORT_CORNER=$(1) PORT_LIBS="$(call check_libs,$(1)) $(PORT_BUILD)/exb
 report-port-paths:
 	@mkdir -p $(CHECK_DIR)/ports
 	@$(call port_run,SS)
+	@$(call port_run,TT)
 	@$(call port_run,FF)

@@ -15,7 +15,20 @@ set dbu [$block getDbUnitsPerMicron]
 set tag "port paths $corner"
 
 set mean [mean_clock_arrival clk]
-puts [format "%s: mean register arrival of clk %.1f ps" $tag $mean]
+puts [format "%s: mean register arrival of clk %.1f ps, of pclk %.1f ps" $tag $mean [mean_clock_arrival pclk]]
+
+# the partitions' clock pins, midway between early and late
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [get_pins [get_full_name [get_cells [$inst getName]]]/clk]
+    lappend pins [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+}
+if {[llength $pins]} {
+  puts [format "%s: %d partition clock pins, mean arrival %.1f ps, from %.1f to %.1f ps" $tag [llength $pins] \
+    [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+}
 
 proc describe {path_end side label} {
   set block [ord::get_db_block]
