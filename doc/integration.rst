@@ -10,13 +10,17 @@ specification*. The chip needs only the top's views. The partition's
 views serve flat timing and checks of the whole block.
 
 Every figure below was measured on the layouts of run R10, R13, the
-release run R14 or the run R15 of release 1.1, as each row or table
-says. The four have the same outline, pins, bumps and scan chains. R13
+release run R14, the run R15 of release 1.1 or the run R19 of release
+1.2, as each row or table says. The five have the same outline, pins,
+bumps and scan chains. R13
 changed the hold padding, the partition's port budgets and the top's M9
 straps, and R14 the top's M9 straps and supply pins again; R14's
 partition equals R13's and its top differs only in M9, the bump pins and
 a few hold cells. R15 adds one M5 pair inside the partition, which moves
-its cells and hold padding slightly, and counts each SRAM's power once. ``make
+its cells and hold padding slightly, and counts each SRAM's power once.
+R19 delays the top's own registers' clock by two buffers, to the
+partitions' mean arrival, and pads hold at eleven more endpoints of
+the top. ``make
 report-integration`` prints the figures that depend on the layout
 (outline, pins, clock pins and supply pins) from each level's final
 database, so that they can be read again on a later layout.
@@ -193,10 +197,16 @@ arrival at a register's clock pin after the edge at the block's clock
 pin, midway between the early and late arrival with 5% on-chip
 variation, with the pin driven by a ``BUFx2_ASAP7_75t_L`` and the
 extracted wires of both levels. ``clk`` reaches the top's own registers
-and the partitions' registers at nearly the same mean, because the top's
-tree is balanced to the partitions' clock pins.
+and the partitions' registers at the same mean within 5 ps: the tree
+builder balances the top's tree to the partitions' clock pins, and the
+top's last layout stage then delays the branches that feed only the
+top's registers by one buffer each, sized on the extracted wires so that
+their mean meets the partitions' (*Layout flow*, section Clock
+trees). Both means meet the unit's clock contract (*Galana-EXB
+interface*, section Clock contract), which is the latency at which the
+chip clocks the logic outside the unit.
 
-.. list-table:: Insertion delay (ps): ``clk`` registers at SS and FF from R13, the rest from R10
+.. list-table:: Insertion delay (ps), run R19
    :header-rows: 1
 
    * - Corner
@@ -205,41 +215,46 @@ tree is balanced to the partitions' clock pins.
      - ``clk``, partition clock pins
      - ``clk``, spread over all registers
      - ``pclk``, 183 registers
+     - Clock contract, ``clk`` and ``pclk``
    * - SS
-     - 512.7
-     - 509.5
-     - 298.3
-     - 36.2
-     - 206.9
+     - 515.6
+     - 516.6
+     - 289.4
+     - 31.9
+     - 243.6
+     - 517 +- 10, 244 +- 10
    * - TT
-     - 409.9
-     - 410.1
-     - 230.1
-     - 26.0
-     - 155.7
+     - 392.4
+     - 391.0
+     - 222.4
+     - 23.0
+     - 183.4
+     - 392 +- 8, 183 +- 8
    * - FF
-     - 323.3
-     - 320.4
-     - 191.2
-     - 25.8
-     - 126.6
+     - 322.9
+     - 320.5
+     - 184.6
+     - 20.7
+     - 148.7
+     - 321 +- 6, 149 +- 6
 
-The ``clk`` register figures come from flat timing of the whole block
-(``make check-flat-timing`` at SS and FF, the same script at TT). The
-partition clock pins and ``pclk`` were timed on the top alone, with the
-partitions' Liberty views. A Liberty view of a routed level is a timing
-model whose arcs start at its clock pin and so contain its tree (the
-partition's arc from ``clk`` to ``tx_tvalid`` is 395 ps at SS), and a
-chip timer that reads the top's views needs no latency for the block. A
-chip that balances its own tree to the block takes the register means
-above as the latency behind the ``clk`` pin.
+The register figures come from flat timing of the whole block
+(``make check-clock-contract``, at each corner). The partition clock
+pins were timed on the top alone, with the partitions' Liberty views
+(``make report-port-paths``). A Liberty view of a routed level is a
+timing model whose arcs start at its clock pin and so contain its tree
+(the partition's arc from ``clk`` to ``tx_tvalid`` is 395 ps at SS), and
+a chip timer that reads the top's views needs no latency for the block.
+A chip that balances its own tree to the block takes the contract's
+latency behind the ``clk`` pin.
 
 Port budgets
 ------------
 
 Budgets are external delays against the clock at one reference register,
 the top's register nearest the mean arrival of the top's registers of
-that clock (535 ps behind the ``clk`` pin at SS, see `Clocks`_). An input
+that clock (515.6 ps behind the ``clk`` pin at SS in run R19, within the
+clock contract's 517 +- 10 ps, see `Clocks`_). An input
 budget is the latest arrival at the pin after that edge, and an output
 budget is the time left to the chip from the pin to its capturing
 register, setup included. The minimum delay is 0 in every mode and
@@ -571,9 +586,9 @@ is kept in the repository.
    * - LEF abstract
      - ``exb_top.lef``
      - outline, pins and blockages, with every used layer blocked whole
-   * - Liberty, one file a corner
-     - ``exb_top_SS.lib``, ``exb_top_TT.lib``, ``exb_top_FF.lib``
-     - timing model of the routed block, written one corner a session from the constraints without port drivers, with the partitions' own views of that corner
+   * - Liberty, one file a mode and corner
+     - ``exb_top_func_SS.lib``, ``exb_top_func_TT.lib``, ``exb_top_func_FF.lib``; ``exb_top_shift_*.lib`` and ``exb_top_mbist_*.lib`` alike
+     - timing model of the routed block, written one mode and corner a session from that mode's constraints without port drivers, with the partitions' own views of that corner
    * - netlist
      - ``exb_top.v``
      - the final netlist with the partitions as cells, without tap, fill and decap cells
@@ -588,7 +603,23 @@ is kept in the repository.
      - the final layout for the router
 
 The partition's views in ``build/views/exb_bankport/`` have the same
-names with ``exb_bankport`` in place of ``exb_top``. The kit's extraction
+names with ``exb_bankport`` in place of ``exb_top``, except that its
+Liberty views are functional only and named by corner alone
+(``exb_bankport_SS.lib``), as the top reads them.
+
+The ``mbist`` views equal the functional ones in every arc at every
+corner. The ``shift`` views differ from them at SS in the minimum pulse
+width of ``clk`` alone, which the 10 ns period sets, and equal them at
+TT and FF (run R19, compared arc by arc by ``make views-check``). The
+scan-in setup and hold arcs and the scan-out clock-to-output arcs stand
+in every mode's view, since the views' arcs do not follow the case
+analysis of ``scan_en``; a chip times them at 100 MHz with the ``shift``
+view and the ``shift`` constraints. ``make views-check`` reads each
+mode's view in a chip of the top alone with the outside logic clocked at
+the clock contract's latency (``constraints/exb_chip.sdc``), and fails on
+any negative setup slack at SS or hold slack at SS or FF: in run R19 the
+worst were +57.3 ps of setup at SS and +14.9 ps of hold at FF, on
+``desc_credit[3]``, in ``func`` and ``mbist``. The kit's extraction
 rules have one corner, so the three SPEF files of a level give equal net
 capacitances. The
 database is read only by the router that wrote it, and other tools read
@@ -599,12 +630,11 @@ are empty.
 Open items
 ----------
 
-* The TT insertion delays, the partition clock pins and ``pclk`` were
-  measured on the R10 layouts. Flat timing at TT was run for these notes
-  only; the sign-off and ``make check-flat-timing`` judge SS and FF.
-* ``make views-check`` reads the top's views back in a chip of the top
-  alone. The Liberty views hold functional timing only, and their
-  clock-to-output arcs carry no derates, so the chip constraints derate
-  them (``constraints/exb_chip.sdc``).
+* The TT figures come from flat timing at TT in
+  ``make check-clock-contract``, which judges only the clock contract
+  there; the sign-off and ``make check-flat-timing`` judge slack at SS
+  and FF.
+* The Liberty views' clock-to-output arcs carry no derates, so the chip
+  constraints derate them (``constraints/exb_chip.sdc``).
 * No scan capture mode is defined, so nothing beyond shift has been
   checked for test.

@@ -161,6 +161,68 @@ Ports
      -
      - scan chain outputs
 
+Clock contract
+--------------
+
+The chip clocks the logic on the other side of every interface of the
+unit at one latency behind each clock pin, the same for all of that
+clock's ports. That latency is the mean clock arrival at the unit's
+registers, midway between the early and the late arrival with 5%
+on-chip variation, counted from the clock's edge at the input of the
+port driver ``BUFx2_ASAP7_75t_L`` on the clock pin, which the unit's
+timing assumes at every port. The driver's own delay into the pin,
+about 10 ps at SS and 5 ps at FF, lies inside the figure; a chip that
+measures from the pin's own edge subtracts it.
+
+.. list-table:: Clock contract (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 517 +- 10
+     - 392 +- 8
+     - 321 +- 6
+   * - ``pclk``
+     - 244 +- 10
+     - 183 +- 8
+     - 149 +- 6
+
+The unit keeps to it as follows:
+
+* The mean arrival of the top's own ``clk`` registers and that of the
+  eight partitions' registers each lie within the tolerance of the
+  latency, and within 5 ps of each other, at SS, TT and FF. ``pclk``
+  clocks only registers of the top.
+* The port budgets (*Galana-EXB integration notes*, section Port
+  budgets) count from the unit's own mean arrival, which the contract holds within its
+  tolerance. A path that a release signs off with slack *s* therefore
+  passes in the chip with slack *s* less the distance between that
+  release's mean and the contract's latency.
+
+The chip provides for it as follows:
+
+* Its tree delivers the clock to the logic on the other side of the
+  unit's ports at the contract's latency behind its edge at the unit's
+  clock pin, at each corner.
+* The skew between that logic and the unit's clock pin, beyond the
+  contract's latency, stays within the setup and hold uncertainties of
+  27 ps and 8 ps that every budget already carries. The chip may add no
+  skew beyond them.
+* No wider window applies. The chip-level constraints of the unit
+  (``constraints/exb_chip.sdc``; *Galana-EXB integration notes*,
+  section Views) clock the outside logic at exactly the contract's latency, for
+  setup and for hold, and the unit meets them in every mode at SS and FF
+  with its own Liberty views.
+
+The figures are in ``constraints/clock_contract.tcl``, which the
+chip-level constraints read. ``make check-clock-contract`` times the
+whole unit flat on its built layout at SS, TT and FF and fails, giving
+both levels' means, when either lies outside the tolerance or the two
+lie more than 5 ps apart.
+
 Cells, slices and words
 -----------------------
 

@@ -765,7 +765,7 @@ the top's share of the tree (about 210 ps at FF and 370 ps at SS). The
 5% on-chip variation on that share is pessimism that the partition alone
 does not see, and where the path starts or ends at a port of the unit
 the timer gives no common-path credit for it. The two levels' mean
-register arrivals, by contrast, differ by less than 15 ps (see
+register arrivals, by contrast, lie within 5 ps of each other (see
 *Clocking*).
 
 Each partition budget is therefore taken from the top's own timing of
@@ -981,8 +981,11 @@ The core clock enters on the west edge at the spine's centre line. The
 top's tree runs as a trunk along the spine and feeds each partition's
 clock pin, at the centre of its inner edge, and the spine's registers.
 The top's own registers are balanced to the partitions' registers using
-each partition's measured insertion delay. The skew across the hierarchy
-must be 100 ps or less. ``pclk`` feeds only the APB half of
+each partition's measured insertion delay, on the routed and extracted
+layout, and both levels' mean register arrivals meet the unit's clock
+contract (*Galana-EXB interface*, section Clock contract): within its
+tolerance of the contract's latency at SS, TT and FF, and within 5 ps of
+each other. The skew across the hierarchy must be 100 ps or less. ``pclk`` feeds only the APB half of
 ``apb_regs`` near the west edge.
 
 Power grid and IR drop

@@ -389,12 +389,33 @@ standard-cell and macro area reported by the placer.
      - 
      - 
      - 
+   * - R19 release 1.2 record, make signoff with --record
+     - ce88d10
+     - exb_bankport
+     - whole sign-off on the layout of R15 and R17, SIGNOFF PASS; figures equal to R15's
+     - +45.1
+     - 0
+     - +3.1
+     - 0
+     - 0 (sign-off)
+     - 4,184.5 cells
+     - 23,392
+   * - R19 release 1.2 record, make signoff with --record
+     - ce88d10
+     - exb_top
+     - top rebuilt with its registers' clock balanced to the partitions' in the ECO; whole sign-off, SIGNOFF PASS (0.898% and 0.959%, 401.88 mW); every own check passed, the clock contract and the judging views check among them
+     - +20.8
+     - 0
+     - +7.2
+     - 0
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,096 own
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
-R15's figures for the partition and R16's for the top, written by
-their runs with ``--record``, with each SRAM counted once; the release
-run R17 compared with them and matched every figure.
+R19's figures for both levels, written by that run with ``--record``
+(the partition's equal R15's).
 
 Records
 -------
@@ -430,3 +451,8 @@ Records
   the top's hold-delay trim, the record runs R15 and R16, the release
   run R17 with both levels signed off, and release 1.0 rebuilt (R18)
   for the maps before and after.
+* ``r19_release.rst``: the unit's clock contract and its check, the
+  top's clock balanced to the partitions on the routed layout, the views
+  of every mode and the judging views check, the trace of
+  ``desc_credit[3]`` and ``desc_addr[6]`` from release 1.0 to 1.2, and
+  the record run R19.

@@ -17,16 +17,16 @@ exb_bankport,wire_length_um,256011
 exb_top,bench_unit_gbps,2306.3
 exb_top,bench_virus_window_end_ns,4757.9
 exb_top,bench_virus_window_start_ns,2626.7
-exb_top,cell_area_um2,4197.89
+exb_top,cell_area_um2,4198.17
 exb_top,core_area_um2,250207
 exb_top,die_area_um2,250590
 exb_top,excepted_endpoints,648
 exb_top,exceptions,10
-exb_top,hold_slack_ns,0.007584
+exb_top,hold_slack_ns,0.007159
 exb_top,max_delays_ns,0.888
 exb_top,period_ns,0.888
-exb_top,power_mw,401.875
-exb_top,setup_slack_ns,0.027689
+exb_top,power_mw,401.884
+exb_top,setup_slack_ns,0.020778
 exb_top,synth_cells,17947
 exb_top,timed_endpoints,42735
-exb_top,wire_length_um,1.1668e+06
+exb_top,wire_length_um,1.16679e+06
