@@ -206,7 +206,7 @@ trees). Both means meet the unit's clock contract (*Galana-EXB
 interface*, section Clock contract), which is the latency at which the
 chip clocks the logic outside the unit.
 
-.. list-table:: Insertion delay (ps), run R19
+.. list-table:: Insertion delay (ps), release run R20 (the record run R19 gave the same)
    :header-rows: 1
 
    * - Corner
@@ -239,9 +239,10 @@ chip clocks the logic outside the unit.
      - 321 +- 6, 149 +- 6
 
 The register figures come from flat timing of the whole block
-(``make check-clock-contract``, at each corner). The partition clock
+(``make check-clock-contract``, at each corner), on the release build of
+R20. The partition clock
 pins were timed on the top alone, with the partitions' Liberty views
-(``make report-port-paths``). A Liberty view of a routed level is a
+(``make report-port-paths`` on R20's build). A Liberty view of a routed level is a
 timing model whose arcs start at its clock pin and so contain its tree
 (the partition's arc from ``clk`` to ``tx_tvalid`` is 395 ps at SS), and
 a chip timer that reads the top's views needs no latency for the block.

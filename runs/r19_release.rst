@@ -377,3 +377,41 @@ whose reference is the contract's 517 ps, at +57.3 ps (``tx3_tready``).
 The sign-off's figure now counts from where the chip will clock the
 outside logic, so the 6.9 ps are the cost of the contract, not a loss in
 the layout.
+
+Release run R20
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+5021472 beside the checkout, with an empty build folder, 18:25 to 20:13,
+8 threads. Both levels were built from the RTL; the final netlists of
+both levels and the top's final DEF are byte for byte R19's, and the
+top's ECO chose the same two ``BUFx6f_ASAP7_75t_L``::
+
+    SIGNOFF PASS exb_bankport: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS exb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       18 of 18 items passed
+    exb_top figures: power_mw=401.88 setup_slack_ns=0.020778 hold_slack_ns=0.007159
+
+    block power: PASS, exb_bankport's sign-off power 43.32 mW is within the 44.00 mW that signoff/exb_top.toml gives each copy at the top
+    ir exb_bankport: PASS, worst drop 0.355% of the supply against 0.5%          (VDD 0.343%)
+    ir exb_top: PASS, worst drop 0.959% of the supply against 1.9%               (VDD 0.898%)
+    ir exb_top: PASS, worst drop 0.839% of the supply against 1.9%               (make check-top-ir)
+    vt: PASS, every level and the unit at or under 28% SLVT
+    flat timing SS: setup WNS 7.7 ps (TNS 0.0), hold WNS 16.0 ps (TNS 0.0)
+    flat timing SS: mean clock arrival 515.6 ps at the top's registers, 516.6 ps at the partitions', 1.0 ps apart
+    flat timing FF: setup WNS 144.2 ps (TNS 0.0), hold WNS 6.4 ps (TNS 0.0)
+    flat timing FF: mean clock arrival 322.9 ps at the top's registers, 320.5 ps at the partitions', 2.4 ps apart
+    clock contract SS: clk mean register arrival top 515.6 ps, partitions 516.6 ps, contract 517 ps within 10, levels 1.0 ps apart (at most 5): PASS
+    clock contract TT: clk mean register arrival top 392.4 ps, partitions 391.0 ps, contract 392 ps within 8, levels 1.3 ps apart (at most 5): PASS
+    clock contract FF: clk mean register arrival top 322.9 ps, partitions 320.5 ps, contract 321 ps within 6, levels 2.4 ps apart (at most 5): PASS
+    clock contract SS, TT, FF: pclk 243.6, 183.4, 148.7 ps against 244, 183, 149: PASS
+    scan: PASS, 36 chains of 179 to 1794 flops, every one of the 60965 scan flops shifted
+    fourstate: PASS (RTL and netlists)
+    views-check: func, shift and mbist at SS and FF passed; worst hold +14.9 ps at FF on desc_credit[3]
+    selftest views-check-late-contract: failed as it must (views-check: FAIL hold slack -185.1 ps at FF)
+    make signoff: exit 0
+
+Every figure equals R19's. CI (``make ci`` by ``.ci/run`` with an empty
+HOME and an otherwise empty environment) passed in fresh clones of
+ce88d10 and 5021472 (``ci: 5 passed, 0 failed``).

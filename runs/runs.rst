@@ -411,11 +411,34 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,096 own
+   * - R20 release 1.2, make signoff SIGNOFF_FLAGS=--release in a fresh clone
+     - 5021472
+     - exb_bankport
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS (0.343% and 0.355%, 43.32 mW); every figure equal to R19's
+     - +45.1
+     - 0
+     - +3.1
+     - 0
+     - 0 (sign-off)
+     - 4,184.5 cells
+     - 23,392
+   * - R20 release 1.2, make signoff SIGNOFF_FLAGS=--release in a fresh clone
+     - 5021472
+     - exb_top
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS (0.898% and 0.959%); every own check passed; every figure equal to R19's
+     - +20.8
+     - 0
+     - +7.2
+     - 0
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,096 own
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
 R19's figures for both levels, written by that run with ``--record``
-(the partition's equal R15's).
+(the partition's equal R15's); the release run R20 compared with them
+and matched every figure.
 
 Records
 -------
@@ -454,5 +477,5 @@ Records
 * ``r19_release.rst``: the unit's clock contract and its check, the
   top's clock balanced to the partitions on the routed layout, the views
   of every mode and the judging views check, the trace of
-  ``desc_credit[3]`` and ``desc_addr[6]`` from release 1.0 to 1.2, and
-  the record run R19.
+  ``desc_credit[3]`` and ``desc_addr[6]`` from release 1.0 to 1.2, the
+  record run R19 and the release run R20.

@@ -15,7 +15,8 @@ spine rotator, APB3 registers).
 The routed top: four partitions north and four south of the spine, the
 scheduler at the west end and the rotator's multiplexers in its middle,
 and the port buffers in the strips between the partitions and the north
-and south die edges (run R19; the picture leaves the supply straps out).
+and south die edges (run R19, whose layout R20 repeated; the picture
+leaves the supply straps out).
 
 ## Targets and results
 
@@ -27,34 +28,37 @@ partitions' mean arrival, both levels meet the contract, and the
 chip-level views check, which now reads a view of every mode, judges its
 slack. The RTL is frozen at commit 101ae3e.
 
-Release 1.2 is the commit that records run R19 (`runs/signoff.csv` and
-the documents); its release run is R20, recorded in
-`runs/r19_release.rst` once it has run. The figures below are those of
-the record run R19, `make signoff` with `--record` at commit ce88d10,
-unless a row names another run. Release 1.1 is commit 9adad69 (run R17)
-and release 1.0 commit 1130bcc (run R14); both stay buildable from their
-commits (release 1.0 was rebuilt in run R18).
+Release 1.2 is commit 5021472. Its release run R20, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit beside the
+checkout, from an empty build folder, gave SIGNOFF PASS at both levels
+and passed every own check, and every figure equalled those that the
+record run R19 (`make signoff` with `--record` at commit ce88d10) wrote
+into `runs/signoff.csv`. The figures below are R20's, and equally R19's,
+unless a row names another run (record `runs/r19_release.rst`). Release
+1.1 is commit 9adad69 (run R17) and release 1.0 commit 1130bcc (run R14);
+both stay buildable from their commits (release 1.0 was rebuilt in run
+R18).
 
 | Target | Specification | Release 1.2 | Run | Release 1.1 (R17) |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +45.1 ps; top +20.8 ps; flat +7.7 ps | R19 | +45.1; +27.7; +8.7 ps |
-| Hold at SS and FF | 0 or more | partition +3.3 ps at SS, +3.1 ps at FF; top +23.0 ps at SS, +7.2 ps at FF; flat +16.0 ps at SS, +6.4 ps at FF | R19 | +3.3, +3.1; +22.9, +7.6; +16.0, +7.2 ps |
-| Views check, every mode, setup at SS, hold at SS and FF | 0 or more, judged by `make signoff` | func and mbist +57.3 ps setup, +39.5 and +14.9 ps hold; shift +992.4 ps setup, +39.5 and +14.9 ps hold | R19 | func +19.4 ps setup, -2.4 and -9.6 ps hold, not judged |
-| Mean register arrivals of the two levels | 5 ps or less apart, each within the contract's tolerance | 1.0 ps apart at SS (515.6 and 516.6 ps against 517 +- 10), 1.3 ps at TT, 2.4 ps at FF (322.9 and 320.5 ps against 321 +- 6) | R19 | 16.8 ps and 6.1 ps apart |
-| Clock skew across the hierarchy | 100 ps or less | 31.9 ps at SS, 20.7 ps at FF (flat run) | R19 | 47.3, 27.2 ps |
-| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R19 | 2,306.3 Gb/s |
+| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +45.1 ps; top +20.8 ps; flat +7.7 ps | R20 | +45.1; +27.7; +8.7 ps |
+| Hold at SS and FF | 0 or more | partition +3.3 ps at SS, +3.1 ps at FF; top +23.0 ps at SS, +7.2 ps at FF; flat +16.0 ps at SS, +6.4 ps at FF | R20 | +3.3, +3.1; +22.9, +7.6; +16.0, +7.2 ps |
+| Views check, every mode, setup at SS, hold at SS and FF | 0 or more, judged by `make signoff` | func and mbist +57.3 ps setup, +39.5 and +14.9 ps hold; shift +992.4 ps setup, +39.5 and +14.9 ps hold | R20 | func +19.4 ps setup, -2.4 and -9.6 ps hold, not judged |
+| Mean register arrivals of the two levels | 5 ps or less apart, each within the contract's tolerance | 1.0 ps apart at SS (515.6 and 516.6 ps against 517 +- 10), 1.3 ps at TT, 2.4 ps at FF (322.9 and 320.5 ps against 321 +- 6) | R20 | 16.8 ps and 6.1 ps apart |
+| Clock skew across the hierarchy | 100 ps or less | 31.9 ps at SS, 20.7 ps at FF (flat run) | R20 | 47.3, 27.2 ps |
+| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R20 | 2,306.3 Gb/s |
 | Minimum-size packets per port | above 297.6 Mpps | 492.7 Mpps | R03, minpkt run | |
 | Read slot to slice staged | 8 cycles at most | 7 cycles, asserted in the RTL | bench | |
-| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R19 | the same |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; partition 30 of 30, and 18 of 20 in control with the other two proved equivalent (90%) | R19 | the same |
-| Power on the virus run, each SRAM counted once at the specification's figure | | partition 43.32 mW (macros 25.50 mW: 24.5 mW and 1.0 mW on the nets they drive); top's own cells 49.9 mW; unit 396.5 mW; top's sign-off 401.9 mW with each partition at 44 mW | R19 | the same |
-| Static IR, partition | 0.5% per rail; release target 0.45% | 0.343% VDD, 0.355% VSS | R19 | the same |
-| Static IR, top to the partitions' pins | 1.9% per rail; release target 1.71% | 0.898% VDD, 0.959% VSS | R19 | the same |
-| Static IR, unit at 1.25 times the virus power | 3% per rail; release target 2.70% | 1.55% VDD, 1.64% VSS (1.25 times the sum of the two levels' drops) | R19 | the same |
-| Outline | partition 19,580 um², top 253,100 um² at most | 19,386.5 um², 250,589.5 um² | R19 | the same |
-| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,847 | R19 | 18,847 |
-| Unit placed cells | about 209,000 | 8 x 23,392 + 33,096 = 220,232, of which 15,103 are delay cells (`make report-delay-cells`) | R19 | 220,230 |
-| SLVT share | 28% at most | 0.81% of the unit (`make check-vt`) | R19 | 0.81% |
+| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R20 | the same |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; partition 30 of 30, and 18 of 20 in control with the other two proved equivalent (90%) | R20 | the same |
+| Power on the virus run, each SRAM counted once at the specification's figure | | partition 43.32 mW (macros 25.50 mW: 24.5 mW and 1.0 mW on the nets they drive); top's own cells 49.9 mW; unit 396.5 mW; top's sign-off 401.9 mW with each partition at 44 mW | R20 | the same |
+| Static IR, partition | 0.5% per rail; release target 0.45% | 0.343% VDD, 0.355% VSS | R20 | the same |
+| Static IR, top to the partitions' pins | 1.9% per rail; release target 1.71% | 0.898% VDD, 0.959% VSS | R20 | the same |
+| Static IR, unit at 1.25 times the virus power | 3% per rail; release target 2.70% | 1.55% VDD, 1.64% VSS (1.25 times the sum of the two levels' drops) | R20 | the same |
+| Outline | partition 19,580 um², top 253,100 um² at most | 19,386.5 um², 250,589.5 um² | R20 | the same |
+| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,847 | R20 | 18,847 |
+| Unit placed cells | about 209,000 | 8 x 23,392 + 33,096 = 220,232, of which 15,103 are delay cells (`make report-delay-cells`) | R19; R20 has the same layout | 220,230 |
+| SLVT share | 28% at most | 0.81% of the unit (`make check-vt`) | R20 | 0.81% |
 
 The release targets, a tenth of each drop share kept as margin and no
 slack more than 5 ps worse than the last release's without a recorded
@@ -91,20 +95,23 @@ What changed from release 1.1 (record `runs/r19_release.rst`):
 
 ## What is closed and what is open
 
-Release 1.2's record run R19 (commit ce88d10) gave SIGNOFF PASS at both
-levels (partition 28 checks passed, top 29) and passed every own check:
+Release 1.2 is signed off: in the release run R20 (commit 5021472, fresh
+clone, empty build folder) the sign-off gave SIGNOFF PASS with
+`--release` at both levels (partition 29 checks passed, top 30, the lock
+and record checks among them), and the target passed every own check:
 the partition's power at the top, the IR maps of both levels, the top's
 own drop check, SLVT share, flat timing at SS and FF with skew, the
 clock contract at SS, TT and FF, scan flush through all 36 chains,
 four-state reset, and the views check in every mode with its failing
-session on a late contract. The release run R20 is recorded in
-`runs/r19_release.rst`.
+session on a late contract. The record run R19 gave the same figures.
+Excerpts are in `runs/r19_release.rst`.
 
 * Every target in the table is met.
 * No locked limit misstates the requirements; nothing fails, so
   `signoff/pending` and `tb/pending` do not exist.
-* CI: `make ci` passed in a fresh clone of commit ce88d10 with an empty
-  HOME and an otherwise empty environment (`ci: 5 passed, 0 failed`).
+* CI: `make ci` passed in fresh clones of commits ce88d10 and 5021472
+  with an empty HOME and an otherwise empty environment (`ci: 5 passed,
+  0 failed`).
 
 Open, in order of weight:
 
