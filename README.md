@@ -106,7 +106,10 @@ four-state reset, and the views check in every mode with its failing
 session on a late contract. The record run R19 gave the same figures.
 Excerpts are in `runs/r19_release.rst`.
 
-* Every target in the table is met.
+* Every target in the table is met. One slack is more than 5 ps worse
+  than release 1.1's (the top's setup at SS, 6.9 ps), which the release
+  targets allow only with the path and cause recorded; they are, above
+  and in `runs/r19_release.rst`, and the item stays open below.
 * No locked limit misstates the requirements; nothing fails, so
   `signoff/pending` and `tb/pending` do not exist.
 * CI: `make ci` passed in fresh clones of commits ce88d10 and 5021472
