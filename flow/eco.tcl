@@ -230,3 +230,118 @@ proc repair_rounds {design setup_margin hold_margin} {
   }
   extract_round final $setup_margin $hold_margin
 }
+
+# the first cell behind each input port beside the port's pin. A Liberty view gives a port one lumped capacitance, so a
+# long wire between the pin and the first cell makes the driver outside slower in the view than on the real wire, which
+# reads hold a few ps better than the layout has (the views' correlation). Each such cell is placed at the pin, or at
+# the nearest row beside a macro that lies under the pin, and legalized with every other cell held; the nets of the
+# cells that moved are returned, to be routed again
+proc place_port_cells {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set halo [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved {}
+  set targets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" ||
+        [llength [get_clocks -quiet [$bterm getName]]]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$distance <= $max_distance * $dbu} {
+      continue
+    }
+    # the row just inside the pin's edge, beside the macro that lies under the pin, on the side nearer the pin; a cell
+    # that the legalization then takes farther away than the other side is tried there once more
+    set width [[$inst getMaster] getWidth]
+    set y [expr {$py - [$die yMin] < [$die yMax] - $py ? [$die yMin] : [$die yMax] - $row_height}]
+    set sides [list [expr {$px - $width / 2}]]
+    foreach macro $macros {
+      if {$px >= [$macro xMin] - $halo && $px <= [$macro xMax] + $halo && $y >= [$macro yMin] - $halo - $row_height &&
+          $y <= [$macro yMax] + $halo} {
+        set left [expr {[$macro xMin] - $halo - $width}]
+        set right [expr {[$macro xMax] + $halo}]
+        set sides [expr {$px - $left < $right - $px ? [list $left $right] : [list $right $left]}]
+      }
+    }
+    set sides [lmap x $sides {expr {max([$die xMin], min($x, [$die xMax] - $width))}}]
+    set x [lindex $sides 0]
+    dict set targets [$inst getName] [list $px $py $sides $y]
+    $inst setLocation $x $y
+    lappend moved $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  # a cell that the legalization put more than max_distance from its target tries the other side of the macro
+  set retried {}
+  foreach inst $moved {
+    lassign [dict get $targets [$inst getName]] px py sides y
+    set box [$inst getBBox]
+    if {[llength $sides] == 2 && abs([$box xMin] - [lindex $sides 0]) > $max_distance * $dbu} {
+      $inst setLocation [lindex $sides 1] $y
+      lappend retried $inst
+    }
+  }
+  if {[llength $retried]} {
+    foreach inst $moved {
+      if {$inst ni $retried} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+  }
+  check_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $retried] port cells tried on the other side of their macro"
+  set nets {}
+  set far 0.0
+  foreach inst $moved {
+    lappend nets {*}[wired_nets $inst]
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {$inst in $moved} {
+      set pin [$bterm getBBox]
+      set box [$inst getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0) +
+                           abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0)) / $dbu}]
+      set far [expr {max($far, $distance)}]
+    }
+  }
+  puts [format "eco: %d port cells placed beside their pins, the farthest now %.1f um away" [llength $moved] $far]
+  return $nets
+}

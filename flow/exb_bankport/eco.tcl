@@ -17,6 +17,13 @@ add_pdn_connect -grid regfiles_eco -layers {M5 M6}
 pdngen
 global_connect
 
+# each input port's first cell beside its pin, where the view's lumped pin capacitance holds (PORT_CELLS = 1); off,
+# because the views that it changes move the top's clock tree off the clock contract when the top is rebuilt on them
+set port_nets {}
+if {[info exists ::env(PORT_CELLS)] && $::env(PORT_CELLS)} {
+  set port_nets [place_port_cells 5.0]
+}
+
 # signal wires over the register files are rerouted around the new straps
 set xmin 1e12
 set ymin 1e12
@@ -47,7 +54,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: rerouting [llength [lsort -unique $touched]] nets over the register files"
-destroy_wires $touched
+destroy_wires [concat $touched $port_nets]
 route_again
 
 # slew misses on the extracted wires, mostly behind long hold-buffer chains, which the estimates put too low, and
