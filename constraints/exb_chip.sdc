@@ -25,7 +25,9 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation, because the view's clock-to-output arcs are nominal. Its setup and hold arcs already carry the
-# top's derates and stay as they are, since -cell_delay leaves checks alone.
+# top's derates, the late one on the data and the early one on the clock for setup and the other way round for hold,
+# and stay as they are, since -cell_delay leaves checks alone (the views' correlation with the netlists shows both, and
+# a view written without the derates fails it by 13 to 24 ps).
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -95,11 +97,13 @@ set_input_delay -clock pclk_outside -min 0 [get_ports {scan_in[35]}]
 set_output_delay -clock pclk_outside -max $scan_budget [get_ports {scan_out[35]}]
 set_output_delay -clock pclk_outside -min 0 [get_ports {scan_out[35]}]
 
-# resets: the input delay of 0 only anchors the 888 ps path delay at the edge, as in the top's constraints
+# resets: released by the chip's logic at the contract latency, as every other input, and timed to the recovery arcs of
+# the view, which carry the top's clock tree. A path delay that ignores clock latency, as the top's own constraints set
+# it, can't take that tree out of the arcs, so it would read the release a whole insertion delay too early. A reset's
+# assertion has no hold relation to either clock.
 set resets [get_ports {rst_n presetn}]
 set_input_delay -clock clk_outside 0 [get_ports rst_n]
 set_input_delay -clock pclk_outside 0 [get_ports presetn]
-set_max_delay 888 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # clk and pclk cross only through the top's synchronizers
