@@ -210,7 +210,8 @@ $(VIEWS)/$(LEVEL)_%.sdc: $(OUT)/final/$(LEVEL).def $(SDC_FILE) flow/views_sdc.tc
 
 # the top's views read back into a chip of the top alone, each mode with its own view at SS and FF, with the outside
 # logic clocked at the clock contract's latency, and judged: setup at SS, hold at SS and FF; then one session on a
-# contract 200 ps late, which must fail on hold, and the other modes' arcs compared with the functional view's
+# contract 200 ps late, which must fail on hold, the other modes' arcs compared with the functional view's, and the
+# views' correlation with the netlists and its self-test (below)
 TOP_VIEWS ?= $(BUILD)/views/exb_top
 CHIP_SDC ?= constraints/exb_chip.sdc
 CHIP_CHECK := $(BUILD)/views/check
@@ -233,7 +234,74 @@ views-check: views
 	      || status=1; \
 	  done; \
 	done; \
+	$(MAKE) views-correlation || status=1; \
+	$(MAKE) views-correlation-selftest || status=1; \
 	exit $$status
+
+# the views' correlation: each level's ports timed through its Liberty view and through its routed netlists, in the same
+# context (the top in a chip of the top alone under the chip's constraints, the partition in a wrapper of its ports
+# under its own budgets), one session a level, mode, corner and side; the view may read at most 2 ps more slack than
+# the netlist and at most 10 ps less, setup judged at SS and hold at SS and FF. The partition has one view, the
+# functional one, so its sessions run in functional mode. The self-test gives it a partition view written without the
+# on-chip variation in its check arcs, which must fail.
+CORR := $(BUILD)/views/correlation
+CORR_THREADS ?= 4
+CORR_JOBS ?= 3
+CORR_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,SS FF,exb_top-$(mode)-$(corner))) \
+                 $(foreach corner,SS FF,exb_bankport-func-$(corner))
+corr_field = $(word $(2),$(subst -, ,$(1)))
+corr_libs = $(wildcard $(foreach group,INVBUF AO OA SIMPLE,$(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz))) \
+  $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACROS:%=$(LIB_DIR)/%.lib)
+corr_view = $(if $(filter exb_top,$(call corr_field,$(1),1)),$(BUILD)/views/exb_top/exb_top_$(call corr_field,$(1),2)_$(call corr_field,$(1),3).lib,$(or $(CORR_BLOCK_VIEW),$(BUILD)/views/exb_bankport/exb_bankport_$(call corr_field,$(1),3).lib))
+corr_env = CORR_LEVEL=$(call corr_field,$(1),1) SIGNOFF_MODE=$(call corr_field,$(1),2) CORNER=$(call corr_field,$(1),3) \
+  CORR_OUT=$(CORR)/$(1) CHIP_SDC=$(CHIP_SDC) CORR_BLOCK_SDC=constraints/exb_bankport.sdc
+CORR_RUN = sta -no_splash -threads $(CORR_THREADS) -exit scripts/view_correlation.tcl
+
+.PHONY: views-correlation correlation-sessions views-correlation-selftest nominal-view
+views-correlation:
+	rm -rf $(CORR)
+	$(MAKE) -j$(CORR_JOBS) correlation-sessions
+	python3 scripts/correlate_views.py $(CORR_SESSIONS:%=$(CORR)/%) --table $(CORR)/table.txt
+
+correlation-sessions: $(CORR_SESSIONS:%=$(CORR)/%/view.tsv)
+
+# the self-test: the partition's SS view written without the on-chip variation, against the netlist session above
+CORR_SELFTEST := $(CORR)/selftest/exb_bankport-func-SS
+views-correlation-selftest:
+	@mkdir -p $(CORR_SELFTEST)
+	cp $(CORR)/exb_bankport-func-SS/netlist.tsv $(CORR)/exb_bankport-func-SS/reference.tcl $(CORR_SELFTEST)/
+	$(MAKE) LEVEL=exb_bankport nominal-view VIEW_LIB=$(abspath $(CORR_SELFTEST))/exb_bankport_SS.lib
+	tests/checks/expect.sh fail views-correlation-nominal-view $(CORR_SELFTEST)/compare.log \
+	  'views correlation: FAIL .*hold' sh -c '$(call corr_env,exb_bankport-func-SS) CORR_OUT=$(CORR_SELFTEST) CORR_KIND=view \
+	  CORR_LIBS="$(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_2*.lib.gz) $(CORR_SELFTEST)/exb_bankport_SS.lib" \
+	  CORR_NETLISTS=$(CORR)/exb_bankport_context.v $(CORR_RUN) > $(CORR_SELFTEST)/view.log 2>&1 && \
+	  python3 scripts/correlate_views.py $(CORR_SELFTEST)'
+
+nominal-view:
+	CORNER=SS VIEW_NAME=exb_bankport_SS LIB_FILES="$(call corner_libs,SS)" $(PNR) tests/checks/views/nominal_view.tcl \
+	  > $(dir $(VIEW_LIB))nominal_view.log 2>&1
+.PRECIOUS: $(CORR)/%/netlist.tsv $(CORR)/%/view.tsv
+
+$(CORR)/exb_bankport_context.v: $(BUILD)/views/exb_bankport/exb_bankport.v scripts/context_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/context_wrapper.py $< --module exb_bankport --out $@
+
+$(CORR)/%/netlist.tsv: $(BUILD)/views/exb_bankport/exb_bankport.v $(BUILD)/views/exb_top/exb_top.v scripts/view_correlation.tcl \
+  $(CHIP_SDC) constraints/exb_bankport.sdc constraints/clock_contract.tcl
+	@mkdir -p $(@D)
+	@echo "views correlation $*: netlist, log in $(@D)/netlist.log"
+	@$(call corr_env,$*) CORR_KIND=netlist CORR_LIBS="$(call corr_libs,$(call corr_field,$*,3))" \
+	  CORR_NETLISTS="$(BUILD)/views/exb_bankport/exb_bankport.v $(if $(filter exb_top,$(call corr_field,$*,1)),$(BUILD)/views/exb_top/exb_top.v)" \
+	  CORR_BLOCK_SPEF=$(BUILD)/views/exb_bankport/exb_bankport_$(call corr_field,$*,3).spef \
+	  CORR_TOP_SPEF=$(BUILD)/views/exb_top/exb_top_$(call corr_field,$*,3).spef \
+	  $(CORR_RUN) > $(@D)/netlist.log 2>&1 || (grep -E 'FAIL|Error' $(@D)/netlist.log; exit 1)
+
+$(CORR)/%/view.tsv: $(CORR)/%/netlist.tsv $(CORR)/exb_bankport_context.v
+	@echo "views correlation $*: view $(call corr_view,$*), log in $(@D)/view.log"
+	@$(call corr_env,$*) CORR_KIND=view \
+	  CORR_LIBS="$(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(call corr_field,$*,3)_nldm_2*.lib.gz) $(call corr_view,$*)" \
+	  CORR_NETLISTS="$(if $(filter exb_top,$(call corr_field,$*,1)),flow/exb_chip.v,$(CORR)/exb_bankport_context.v)" \
+	  $(CORR_RUN) > $(@D)/view.log 2>&1 || (grep -E 'FAIL|Error' $(@D)/view.log; exit 1)
 
 clean:
 	rm -rf $(OUT)
