@@ -20,7 +20,8 @@ a few hold cells. R15 adds one M5 pair inside the partition, which moves
 its cells and hold padding slightly, and counts each SRAM's power once.
 R19 delays the top's own registers' clock by two buffers, to the
 partitions' mean arrival, and pads hold at eleven more endpoints of
-the top. ``make
+the top. Release 1.3 (runs R21 and R22) repeats R19's layouts byte for
+byte. ``make
 report-integration`` prints the figures that depend on the layout
 (outline, pins, clock pins and supply pins) from each level's final
 database, so that they can be read again on a later layout.
@@ -618,15 +619,126 @@ analysis of ``scan_en``; a chip times them at 100 MHz with the ``shift``
 view and the ``shift`` constraints. ``make views-check`` reads each
 mode's view in a chip of the top alone with the outside logic clocked at
 the clock contract's latency (``constraints/exb_chip.sdc``), and fails on
-any negative setup slack at SS or hold slack at SS or FF: in run R19 the
-worst were +57.3 ps of setup at SS and +14.9 ps of hold at FF, on
-``desc_credit[3]``, in ``func`` and ``mbist``. The kit's extraction
+any negative setup slack at SS or hold slack at SS or FF: in runs R19
+and R21 the worst were +57.3 ps of setup at SS and +14.9 ps of hold at
+FF, on ``desc_credit[3]``, in ``func`` and ``mbist``. The kit's extraction
 rules have one corner, so the three SPEF files of a level give equal net
 capacitances. The
 database is read only by the router that wrote it, and other tools read
 the final DEF, ``build/<level>/final/<level>.def``. The SRAM and
 register-file macros of the kit have no layout, so their cells in the GDS
 are empty.
+
+What the Liberty views model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is a timing model written by the router's model writer
+from the routed and extracted level, one mode and corner a session, with
+the level's own constraints loaded but without port drivers:
+
+* Setup, hold, recovery and removal arcs from each input to its clock
+  pin, in tables over the clock pin's and the input's transition. They
+  contain the level's clock tree and data paths with the level's
+  on-chip variation: 5% on cells and wires and 10% on the SRAM and
+  register-file cells, late on the data and early on the clock for
+  setup, and the other way round for hold. They contain no clock
+  uncertainty. A view written with the derates taken out reads its
+  check arcs 9 to 26 ps lower at SS on the partition (run R21a), and
+  the views' correlation fails such a view (below).
+* Clock-to-output arcs, an early and a late group, in tables over the
+  clock pin's transition and the output load. They are nominal: the
+  derates do not change them.
+* Each pin's capacitance is its whole net inside the level, wire
+  included, lumped into one figure.
+
+What the chip adds around them, and what ``constraints/exb_chip.sdc``
+sets:
+
+* 5% early and late derates on cell and net delays, which reach the
+  view's clock-to-output arcs and the chip's own wires; ``-cell_delay``
+  leaves the check arcs as they are.
+* Clock uncertainty of 27 ps for setup and 8 ps for hold.
+* A driver on every input, clock pins included (``BUFx2_ASAP7_75t_L``),
+  since the contract counts from an edge at the driver's input, and a
+  load on every output.
+* The outside logic clocked at the contract's latency (see `Clocks`_).
+* The resets timed as inputs released by the outside logic at the
+  contract's latency. The view's recovery arcs contain the top's tree, so
+  a path delay that ignores clock latency, as the top's own constraints
+  time the resets, reads the release a whole insertion delay too early in
+  the view (474 ps on ``rst_n`` and 217 ps on ``presetn`` at SS with
+  release 1.2's chip constraints, run R21a).
+
+The top's own sign-off counts its port budgets from a reference
+register's clock arrival, which the timer derates late for setup and
+early for hold, where the chip constraints count them from the contract's
+nominal latency. On ``tx0_tready`` at SS the top's sign-off takes its
+reference edge at 562.8 ps and flat timing in the top's constraints at
+556.7 ps, against the contract's 517 ps, which is why the views check
+reads +57.3 ps of setup where the top's sign-off reads +20.8 ps and flat
+timing +17.7 ps (release run R20). Flat timing in the chip's constraints
+reads the same port at +57.4 ps (run R21).
+
+Correlation with the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-correlation`` (part of ``make views-check``) times every
+port twice in one context and compares the worst setup and hold slack of
+each: the top in a chip of the top alone under ``constraints/exb_chip.sdc``,
+once with its Liberty view and once with its routed netlist, the
+partitions' netlists and both levels' parasitics; the partition in a
+wrapper of its own ports under its own budgets, counted from a virtual
+clock at its mean register arrival, with its view and with its netlist.
+The top runs in ``func``, ``shift`` and ``mbist`` and the partition in
+``func``, its only view, at SS and FF. A view may read at most 2 ps more
+slack than the netlist and at most 10 ps less (setup judged at SS, hold
+at SS and FF). The worst port of each interface is written to
+``build/views/correlation/table.txt``; the record
+``runs/r21_release.rst`` gives the tables.
+
+Every interface but two lies within the bounds on both levels in
+``func`` and ``mbist``, most within 2 ps either way. The ports outside
+them, in run R21:
+
+* The partition's write-beat inputs whose pins stand over a bank macro
+  or far from their first cell: the view lumps up to 22 fF of wire into
+  the pin, so the driver outside reads slower on the view than on the
+  real wire. The view reads hold up to 9.1 ps better than the netlist at
+  SS (``wr_addr[3]``) and 7.7 ps at FF, and setup 10.2 ps worse
+  (``wr_addr[5]``). The top's view carries the same error through the
+  partitions' views in its writing session, up to 8.6 ps at SS and
+  5.4 ps at FF on ``wr6_addr[3]``.
+* The top's APB inputs: ``apb_paddr[2]`` to ``apb_paddr[4]`` and
+  ``apb_pwdata[9]`` read 2.0 to 2.2 ps better hold in the view at FF, and
+  ``apb_paddr[2]`` 2.1 ps at SS (8.8 fF lumped at its pin); six
+  ``apb_paddr`` bits and
+  ``apb_pwdata[13]`` read hold 10.4 to 12.2 ps worse, because the model
+  writer's own timer reads their data paths faster than the netlist
+  session's timer does. The path of ``apb_pwdata[13]`` ends in an
+  ``AO32x1``, a cell whose falling arc from ``A2`` the model writer's
+  timer read at 19.8 ps where the
+  netlist session's read 39.0 ps, at equal transition (43.8 ps) and
+  load (0.82 fF), on a trial layout of the partition (run R21b). This
+  errs on the safe side.
+
+* In ``shift``, the top's view times 2,304 drain-data outputs and 24
+  scan inputs (``scan_in[0]`` to ``scan_in[23]``) on which the netlist
+  session finds no path: the views' arcs do not follow the case
+  analysis of ``scan_en`` and ``scan_mode``. The view reads them with
+  less slack than the netlist's none; why the netlist finds no path from
+  those scan inputs in ``shift`` was not traced in release 1.3.
+
+A chip that integrates the unit therefore takes up to 8.6 ps of extra
+hold margin on the top's write-beat inputs at SS and 5.4 ps at FF, and
+2.2 ps on ``apb_paddr[2]`` to ``apb_paddr[4]`` and ``apb_pwdata[9]``; every other port's view is within 2 ps of
+the layout or reads less slack. The top's own sign-off reads the
+partitions through the same views, so its hold into the partitions'
+write-beat pins is optimistic by as much; flat timing, which reads the
+netlists, passes hold at SS and FF. Moving the first cell of each long
+write-beat wire beside its pin in the partition's ECO brought every
+write-beat port within 1.5 ps, but the top rebuilt on the views that
+this changes missed the clock contract, so release 1.3 keeps release
+1.2's layouts (record ``runs/r21_release.rst``).
 
 Open items
 ----------
@@ -637,5 +749,9 @@ Open items
   and FF.
 * The Liberty views' clock-to-output arcs carry no derates, so the chip
   constraints derate them (``constraints/exb_chip.sdc``).
+* Ports outside the views' correlation bounds: 128 write-beat inputs
+  of the top and 16 of the partition, 11 APB inputs of the top, and in
+  ``shift`` 2,328 ports that the top's view times and the netlist does
+  not (see `Correlation with the netlists`_).
 * No scan capture mode is defined, so nothing beyond shift has been
   checked for test.

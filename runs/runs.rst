@@ -433,12 +433,43 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,096 own
+   * - R21 release 1.3 record, make signoff with --record
+     - 9a2a911
+     - exb_bankport
+     - layout rebuilt, byte for byte R20's; whole sign-off, SIGNOFF PASS; figures equal to R20's; views' correlation: 16 write-beat ports outside +2/-10 ps
+     - +45.1
+     - 0
+     - +3.1
+     - 570 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 4,184.5 cells
+     - 23,392
+   * - R21 release 1.3 record, make signoff with --record
+     - 9a2a911
+     - exb_top
+     - layout rebuilt, byte for byte R20's; whole sign-off, SIGNOFF PASS (0.898% and 0.959%, 401.88 mW); every own check passed but the views' correlation: 139 ports outside +2/-10 ps (128 write beats, 11 APB), and 2,328 timed in the shift view only
+     - +20.8
+     - 0
+     - +7.2
+     - 98 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,096 own
+
+Trial runs of release 1.3 that no release keeps (record ``r21_release.rst``): R21a, sessions on R20's build;
+R21b, the write-beat pins over the bank channels, which moved the partition's tree 14.6 ps and the top's ``pclk``
+68 ps off; R21c to R21e, the write beats' first cells beside their pins, whose last form held the partition's
+views to its netlist but whose rebuilt top missed the clock contract by up to 27 ps.
+
+The overflow column of R19 and R20 reads 0, but their global route left the same overflowing gcells as R21's
+(``build/<level>/9_route.congestion.rpt``: 570 in the partition, 98 in the top), which detailed routing cleared;
+R21 is the first row to give them.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
-R19's figures for both levels, written by that run with ``--record``
-(the partition's equal R15's); the release run R20 compared with them
-and matched every figure.
+R21's figures for both levels, written by that run with ``--record``,
+which equal R19's (the partition's equal R15's); the release run R20
+compared with them and matched every figure.
 
 Records
 -------
@@ -479,3 +510,7 @@ Records
   of every mode and the judging views check, the trace of
   ``desc_credit[3]`` and ``desc_addr[6]`` from release 1.0 to 1.2, the
   record run R19 and the release run R20.
+* ``r21_release.rst``: what the views carry, the views' correlation with
+  the netlists before and after the fix of the chip constraints, the
+  causes of the ports outside its bounds, three attempts at the
+  write-beat ports, the record run R21 and the release run R22.
