@@ -127,6 +127,24 @@ if {$kind eq "netlist"} {
   }
 }
 
+# in shift the scan enable holds the clock gates' test enables at 1, and this timer passes no clock edge through a
+# clock gate whose enable is held at 1, which would leave every register behind a clock gate untimed; the netlist
+# session therefore holds the scan enable of the flops alone, and leaves the clock gates' free
+if {$kind eq "netlist" && $mode eq "shift"} {
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+  if {![llength $scan_enables]} {
+    fail_input "no scan flop's scan enable found"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  puts "$tag: scan enable held at [llength $scan_enables] scan flops, the clock gates' left free"
+}
+
 # every driver of a loaded net annotated with all its wires; an output that drives nothing has no wire to extract
 proc loaded {name} {
   set pin [get_pins -quiet $name]
