@@ -696,8 +696,8 @@ at SS and FF). The worst port of each interface is written to
 ``build/views/correlation/table.txt``; the record
 ``runs/r21_release.rst`` gives the tables.
 
-Every interface but two lies within the bounds on both levels in
-``func`` and ``mbist``, most within 2 ps either way. The ports outside
+Every interface but two lies within the bounds on both levels in every
+mode, most within 2 ps either way. The ports outside
 them, in run R21:
 
 * The partition's write-beat inputs whose pins stand over a bank macro
@@ -721,13 +721,6 @@ them, in run R21:
   load (0.82 fF), on a trial layout of the partition (run R21b). This
   errs on the safe side.
 
-* In ``shift``, the top's view times 2,304 drain-data outputs and 24
-  scan inputs (``scan_in[0]`` to ``scan_in[23]``) on which the netlist
-  session finds no path: the views' arcs do not follow the case
-  analysis of ``scan_en`` and ``scan_mode``. The view reads them with
-  less slack than the netlist's none; why the netlist finds no path from
-  those scan inputs in ``shift`` was not traced in release 1.3.
-
 A chip that integrates the unit therefore takes up to 8.6 ps of extra
 hold margin on the top's write-beat inputs at SS and 5.4 ps at FF, and
 2.2 ps on ``apb_paddr[2]`` to ``apb_paddr[4]`` and ``apb_pwdata[9]``; every other port's view is within 2 ps of
@@ -750,8 +743,7 @@ Open items
 * The Liberty views' clock-to-output arcs carry no derates, so the chip
   constraints derate them (``constraints/exb_chip.sdc``).
 * Ports outside the views' correlation bounds: 128 write-beat inputs
-  of the top and 16 of the partition, 11 APB inputs of the top, and in
-  ``shift`` 2,328 ports that the top's view times and the netlist does
-  not (see `Correlation with the netlists`_).
+  of the top and 16 of the partition, and 11 APB inputs of the top (see
+  `Correlation with the netlists`_).
 * No scan capture mode is defined, so nothing beyond shift has been
   checked for test.

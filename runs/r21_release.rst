@@ -101,8 +101,8 @@ Before: release 1.2's views and chip constraints, R21a, ``func``; after:
 R21. The table gives, for each interface, the view's slack less the
 netlist's at the most optimistic and the most pessimistic port (ps);
 ``shift`` and ``mbist`` read the same as ``func`` on every row (R21);
-``shift`` adds 2,328 ports of the top that its view times and the
-netlist does not (below).
+R21's ``shift`` sessions also found 2,328 ports of the top that its view
+times and the netlist did not, a fault of the netlist session (below).
 
 Before, with release 1.2's chip constraints (R21a), every row of the top
 reads the same but the resets: ``rst_n`` +473.6 ps and ``presetn``
@@ -596,18 +596,25 @@ The 7,745 are counted once for each session: 16 write-beat ports of the
 partition (29 misses at SS and FF), 139 ports of the top in each of
 ``func``, ``mbist`` and ``shift`` (128 write beats, 11 APB), and in
 ``shift`` 2,328 ports timed in the view only, at SS for setup and hold
-and at FF for hold. The views check's ``shift`` setup moved from release
+and at FF for hold, which the netlist session's handling of the clock
+gates caused (below). The views check's ``shift`` setup moved from release
 1.2's +992.4 ps on ``rst_n`` to +4,813.0 ps on an APB input, since the
 resets are now timed as inputs.
 
-In ``shift`` the netlist sessions find no path at all to the top's
-2,304 drain-data outputs, not even an unconstrained one, nor from
-``scan_in[0]`` to ``scan_in[23]``, which the shift view times with
-setup and hold arcs: the views' arcs do not follow the case analysis of
-the test controls, as release 1.2's record found. Why the netlist finds
-no path from those 24 scan inputs was not traced in this release; the
-scan flush check shifts all 36 chains in simulation, and the sign-off
-times the partition's own chains in its ``shift`` mode.
+In ``shift`` the netlist sessions of R21 found no path at all to the
+top's 2,304 drain-data outputs, not even an unconstrained one, nor from
+``scan_in[0]`` to ``scan_in[23]``, which the shift view times. The
+cause is the netlist session's timer: the chip constraints hold
+``scan_en`` at 1 in ``shift``, which holds the test enable of every
+clock gate at 1, and this timer passes no clock edge through a clock
+gate whose enable is held at 1, so every register behind a clock gate
+went untimed (the drain buffers, and the first flops of those chains,
+such as ``g_bp[0].u_bp/u_ecc.rot_out_data[1]``). The netlist session
+now holds the scan enable at the 60,965 scan flops alone and leaves the
+clock gates' free (e4a4cd1). Run again on R21's build in ``shift``
+at SS, the drain data then read within +0.0 and -1.4 ps of the view and
+the scan ports within +0.3 and -1.9 ps, and only the write beats and
+APB ports stay out, as in ``func``. The release run R22 runs with it.
 
 Record run R21 and release run R22
 ----------------------------------
