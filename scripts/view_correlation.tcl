@@ -15,6 +15,9 @@ set out $::env(CORR_OUT)
 set tag "views correlation $level $mode $corner $kind"
 file mkdir $out
 
+# ports that the netlist session holds by other means than the constraints' case analysis on them
+set held_ports {}
+
 proc fail_input {message} {
   puts "$::tag: FAIL, $message"
   exit 1
@@ -142,6 +145,8 @@ if {$kind eq "netlist" && $mode eq "shift"} {
   }
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $scan_enables
+  # the port stays held, as the constraints hold it
+  set ::held_ports [list scan_en]
   puts "$tag: scan enable held at [llength $scan_enables] scan flops, the clock gates' left free"
 }
 
@@ -205,7 +210,7 @@ if {$level ne "exb_top" && $kind eq "netlist"} {
 # whether a port can lie on a path: it is not held by case analysis, and in the netlist its net reaches a cell, in the
 # view the view's pin has an arc of the view's own, a check or clock-to-output arc into it or a combinational arc out
 proc on_paths {name} {
-  if {[sta::pin_case_logic_value [sta::get_port_pin [get_ports $name]]] in {0 1}} {
+  if {$name in $::held_ports || [sta::pin_case_logic_value [sta::get_port_pin [get_ports $name]]] in {0 1}} {
     return 0
   }
   set net [get_nets -quiet $name]
