@@ -624,5 +624,24 @@ of R20's layout (the changed flow files rebuilt both levels from their
 floorplans), ran from 21:41 to 23:34 and ended with an error from the
 views' correlation alone, as above.
 
-R22, the release run of release 1.3, is recorded in the commit after
-the release commit.
+R22, the release run of release 1.3: ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 2e73a87 beside the
+checkout, with ``build`` linked to an empty folder, from 23:42 to 01:45::
+
+    SIGNOFF PASS exb_bankport: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS exb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    clock contract FF: clk mean register arrival top 322.9 ps, partitions 320.5 ps, contract 321 ps within 6, levels 2.4 ps apart (at most 5): PASS
+    selftest views-check-late-contract: failed as it must (views-check: FAIL hold slack -185.1 ps at FF)
+    views correlation: FAIL, 764 ports outside +2/-10 ps in 8 sessions
+    selftest views-correlation-nominal-view: failed as it must (views correlation: FAIL exb_bankport func SS hold rot_in_data[16]: view +59.0 ps, netlist +44.6 ps, difference +14.5 ps)
+
+The record check passed 17 of 17 items at the partition and 18 of 18 at
+the top, so every figure equals R21's; both levels' final netlists and
+DEF files are byte for byte R21's. Every own check passed but the
+views' correlation. Its 764 misses are R21's 761 without the shift
+fault (29 of the partition, 244 of the top in each mode) and three on
+``scan_en`` in ``shift``, which the session of e4a4cd1 counted as timed
+in the netlist only, since it takes the case analysis off that port;
+6526cbb keeps the port held, and the two ``shift`` sessions run
+again with it on R22's build then miss only the write-beat and APB
+ports (244 misses, as in ``func``).

@@ -455,6 +455,28 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,096 own
+   * - R22 release 1.3, make signoff SIGNOFF_FLAGS=--release in a fresh clone
+     - 2e73a87
+     - exb_bankport
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS (0.343% and 0.355%, 43.32 mW); every figure equal to R21's; layout byte for byte R21's
+     - +45.1
+     - 0
+     - +3.1
+     - as R21
+     - 0 (sign-off)
+     - 4,184.5 cells
+     - 23,392
+   * - R22 release 1.3, make signoff SIGNOFF_FLAGS=--release in a fresh clone
+     - 2e73a87
+     - exb_top
+     - RTL to GDS, whole sign-off with --release, SIGNOFF PASS (0.898% and 0.959%); every own check passed but the views' correlation (764 misses: the write-beat and APB ports, and scan_en in shift); every figure equal to R21's
+     - +20.8
+     - 0
+     - +7.2
+     - as R21
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,096 own
 
 Trial runs of release 1.3 that no release keeps (record ``r21_release.rst``): R21a, sessions on R20's build;
 R21b, the write-beat pins over the bank channels, which moved the partition's tree 14.6 ps and the top's ``pclk``
@@ -468,8 +490,8 @@ R21 is the first row to give them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
 R21's figures for both levels, written by that run with ``--record``,
-which equal R19's (the partition's equal R15's); the release run R20
-compared with them and matched every figure.
+which equal R19's (the partition's equal R15's); the release runs R20
+and R22 compared with them and matched every figure.
 
 Records
 -------

@@ -28,13 +28,14 @@ port whose view reads more than 2 ps above or 10 ps below the netlist
 time the resets as the view can carry them. The RTL is frozen at commit
 101ae3e, and the layouts are release 1.2's.
 
-Release 1.3 is the commit that brings this README to release 1.3, the
-one before the record of its release run R22, `make signoff
+Release 1.3 is commit 2e73a87. Its release run R22, `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit beside the
-checkout, from an empty build folder. The record run R21 (`make signoff`
-with `--record` at commit 9a2a911) wrote the figures into
-`runs/signoff.csv`, which equal R20's, so the file did not change. The
-figures below are R21's unless a row names another run (record
+checkout, from an empty build folder, gave SIGNOFF PASS at both levels,
+and every figure equalled those that the record run R21 (`make signoff`
+with `--record` at commit 9a2a911) wrote into `runs/signoff.csv`, which
+equal R20's, so the file did not change; both levels' final netlists and
+DEF files are byte for byte R21's and R20's. The figures below are
+R21's, and equally R22's, unless a row names another run (record
 `runs/r21_release.rst`). Release 1.2 is commit 5021472 (run R20),
 release 1.1 commit 9adad69 (run R17) and release 1.0 commit 1130bcc
 (run R14); all stay buildable from their commits.
@@ -107,18 +108,21 @@ What changed from release 1.2 (record `runs/r21_release.rst`):
 
 ## What is closed and what is open
 
-In the record run R21 (commit 9a2a911, the layouts rebuilt byte for
-byte as R20's) the sign-off gave SIGNOFF PASS at both levels (partition
-28 checks passed, top 29), and every own check passed but one: the
-partition's power at the top, the IR maps of both levels, the top's own
-drop check, SLVT share, flat timing at SS and FF with skew, the clock
-contract at SS, TT and FF, scan flush through all 36 chains, four-state
-reset, the views check in every mode with its failing session on a late
-contract, and the correlation's self-test passed; the views' correlation
-itself fails, on the ports listed below, so `make signoff` ends with an
-error. The release run R22 is recorded in the commit after the release
-commit.
-Excerpts are in `runs/r21_release.rst`.
+Release 1.3 is signed off: in the release run R22 (commit 2e73a87,
+fresh clone, empty build folder, 23:42 to 01:45) the sign-off gave
+SIGNOFF PASS with `--release` at both levels (partition 29 checks
+passed, top 30, the lock and record checks among them, record 17 of 17
+and 18 of 18). Every own check passed but one: the partition's power at
+the top, the IR maps of both levels, the top's own drop check, SLVT
+share, flat timing at SS and FF with skew, the clock contract at SS, TT
+and FF, scan flush through all 36 chains, four-state reset, the views
+check in every mode with its failing session on a late contract, and
+the correlation's self-test passed; the views' correlation itself fails
+on 764 port checks, the ports listed below and, in `shift`, `scan_en`,
+which the netlist session of release 1.3 counted as timed (fixed after
+the release, 6526cbb), so `make signoff` ends with an error. The
+record run R21 gave the same figures. Excerpts are in
+`runs/r21_release.rst`.
 
 * Every other target in the table is met, and no slack moved from
   release 1.2.
@@ -129,7 +133,7 @@ Excerpts are in `runs/r21_release.rst`.
 
 Open, in order of weight:
 
-* The views' correlation fails (R21) on 16 write-beat inputs of the
+* The views' correlation fails (R21, R22) on 16 write-beat inputs of the
   partition (hold up to +9.1 ps at SS and +7.7 ps at FF, setup -10.2 ps)
   and 128 of the top (hold up to +8.6 ps at SS and +5.4 ps at FF), where
   the views lump up to 22 fF of port wire into one pin capacitance; on
