@@ -121,11 +121,14 @@ the correlation's self-test passed; the views' correlation itself fails
 on 764 port checks, the ports listed below and, in `shift`, `scan_en`,
 which the netlist session of release 1.3 counted as timed (fixed after
 the release, 6526cbb), so `make signoff` ends with an error. The
-record run R21 gave the same figures. Excerpts are in
-`runs/r21_release.rst`.
+record run R21 gave the same sign-off figures; its correlation also
+counted 2,328 ports of the `shift` view as timed in the view only, a
+fault of the netlist session fixed before the release (e4a4cd1).
+Excerpts are in `runs/r21_release.rst`.
 
-* Every other target in the table is met, and no slack moved from
-  release 1.2.
+* Every other target in the table is met but the global-route
+  overflow, which detailed routing clears; no slack moved from release
+  1.2.
 * No locked limit misstates the requirements; the sign-off fails
   nothing, so `signoff/pending` and `tb/pending` do not exist.
 * CI: `make ci` passed in a fresh clone of commit 7098929 with an empty
