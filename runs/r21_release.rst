@@ -619,6 +619,12 @@ APB ports stay out, as in ``func``. The release run R22 runs with it.
 Record run R21 and release run R22
 ----------------------------------
 
+R21 and R22 rebuilt R19's layouts byte for byte, so the layout pictures
+in ``runs/`` (``exb_top_routed.png``, ``exb_top_placed.png``,
+``exb_bankport_routed.png``, ``exb_bankport_placed.png``, drawn on R19)
+show release 1.3's layouts. The trial layouts R21b to R21e were not
+drawn.
+
 R21, ``make signoff`` at commit 9a2a911 in the checkout, from the build
 of R20's layout (the changed flow files rebuilt both levels from their
 floorplans), ran from 21:41 to 23:34 and ended with an error from the

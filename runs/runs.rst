@@ -455,6 +455,28 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,096 own
+   * - R21b trial: write-beat pins over the bank channels, port cells beside pins
+     - 9a2a911 with the floorplan change described in r21_release.rst
+     - both
+     - RTL to GDS; views' correlation of the partition: write beats within +0.0/-0.2 ps; partition tree 14.6 ps later, ECO setup +27.0 ps; top's pclk 175.8 ps at SS against the contract's 244 +- 10; rejected
+     - +27.0 (ECO estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R21e trial: port cells beside pins, PORT_CELLS = 1
+     - 12e97d1 with PORT_CELLS = 1
+     - both
+     - partition ECO and top rebuilt; views' correlation of the partition passed (write beats +0.9/+1.5 ps); top's clk 544.3 and 534.1 ps at SS against 517 +- 10, pclk 233.4 ps; rejected
+     - +44.25 (ECO estimate)
+     - 
+     - +2.5 (ECO estimate)
+     - 
+     - 
+     - 
+     - 
    * - R22 release 1.3, make signoff SIGNOFF_FLAGS=--release in a fresh clone
      - 2e73a87
      - exb_bankport
