@@ -389,10 +389,12 @@ first header is word 0 of the cell.
   ends in the cell's last word ends the cell.
 * A segment without ``eop`` ends the useful part of its cell, and its
   packet continues in the port's next cell, whose word 0 is a header with
-  ``sop`` low. Only its whole words are taken: a ``seg_bytes`` that is not
-  a multiple of 8 is rounded down to one.
+  ``sop`` low. Only its whole words are taken. A ``seg_bytes`` that is
+  not a multiple of 8 is rounded down to one, and one of 1 to 7 takes no
+  word.
 * A ``seg_bytes`` of 0, or one larger than the words left in the cell, is
-  clamped to the cell's end.
+  clamped to the cell's end. The clamp applies to a field of 0, not to a
+  segment rounded down to no word.
 * ``pkt_len`` is used only for the start rule below. The packet that is
   sent is made of its segments' bytes.
 * Reserved bits are not checked.
@@ -420,10 +422,12 @@ lane ``i`` of ``tx<p>_tdata`` is bits ``8*i + 7 : 8*i``, enabled by
 * Once ``tvalid`` is high, it and the beat stay unchanged until the beat is
   transferred, unless ``core_ready`` falls (see `Resets`_).
 * Between its first beat and its last, a packet's ``tvalid`` never falls,
-  whatever ``tready`` does, as long as the port's cells arrive without a
-  missed start slot, every segment of the packet but the last runs to the
-  end of its cell, no padding cell lies inside the packet, and
-  ``core_ready`` stays high.
+  whatever ``tready`` does, as long as its ``pkt_len`` is its length, the
+  port's cells arrive without a missed start slot, every segment of the
+  packet but the last runs to the end of its cell, no padding cell lies
+  inside the packet, and ``core_ready`` stays high. A start slot in which
+  the port has no staging space does not count as missed. A packet that
+  is ended early by a bad header or by a header with ``sop`` may gap.
 * Beats whose lane bytes were not written hold 0 where ``tkeep`` is low.
 
 Errors
@@ -435,18 +439,18 @@ Errors
   last of them gets ``tlast`` and ``tuser``. Where they fill whole beats,
   one more beat follows with ``tkeep`` all zeros, ``tlast`` and
   ``tuser``, whether or not the earlier beats have left yet.
-* A word that holds the ``present`` bit counts as a header word for these
-  rules, so a ``present`` word with an uncorrectable error is handled as a
-  bad header. A header with a corrected single error is clean.
+* A word at a header position with an uncorrectable error is a bad
+  header, whatever its ``present`` bit reads, word 0 of a cell included.
+  A header with a corrected single error is clean.
 * A cell whose word 0 has ``present`` clear is padding throughout. A
   packet that is open stays open and continues in the port's next cell.
 * After a header word with an uncorrectable error, the rest of that cell
   is discarded, and so is every following cell of the port until one whose
   word 0 is a clean header with ``sop`` set.
-* A header with ``sop`` while a packet is open, or one without ``sop``
-  when no packet is open and no discard is in progress, is handled as
-  above as well: the open packet is ended with ``tlast`` and ``tuser``,
-  and a header without ``sop`` starts a discard.
+* A header with ``sop`` while a packet is open ends that packet with
+  ``tlast`` and ``tuser``, as a bad header does, and starts its own
+  packet. A header without ``sop`` when no packet is open and no discard
+  is in progress starts a discard, as a bad header does.
 * An uncorrectable payload word marks its packet with ``tuser``, and its
   bytes are delivered as read. Words that are not delivered (padding, and
   the dropped part of a segment that is rounded down) mark nothing.
@@ -461,13 +465,17 @@ that the rest arrives in time. For a packet of ``L`` bytes, a threshold
 ``T`` (register ``THR``) and ``C = L / 512 + 3`` (an upper bound on the
 cells the packet spans), the first beat leaves only when both hold:
 
-* the staging ring has received ``min(L, T + 8*C)`` bytes of the packet
-  from its first payload byte, and
+* the staging ring has received the entry that would hold byte
+  ``min(L, T + 8*C)`` of the packet if its payload ran to the end of its
+  first cell and each later cell were full (a header and 504 payload
+  bytes), and
 * the drain's payload buffer holds ``min(B, ceil(C / 4) + 1)`` beats of
   the packet, where ``B`` is its number of beats, or already holds its
   last beat.
 
-The first condition covers a late cell. A start slot that is missed
+A packet whose segments end before their cells do, or that has a padding
+cell inside it, therefore starts with fewer of its bytes staged. The
+first condition covers a late cell. A start slot that is missed
 during a packet delays the rest of the packet by 16 cycles, which the
 stream spends as 512 bytes. A beat staged after the start takes four
 cycles longer to pass the drain than the first beat, and the header words
@@ -521,7 +529,7 @@ Unlisted bits read 0 and writes to them are ignored.
      - bits 7:0 ``desc_overflow`` by port, bits 15:8 ``wr_proto`` by bank
    * - 0x00C
      - ``BIST_CTRL``
-     - WO
+     - WO, reads 0
      - core
      -
      - writing 1 to bit 0 starts the memory BIST
@@ -561,7 +569,9 @@ changes nothing.
   holds ``apb_pready`` low for the round trip, about four ``pclk`` cycles.
   While the core is in reset, or while the crossing's reset handshake is
   in progress, an access to a core-side register completes at once with
-  ``apb_pslverr`` and has no effect.
+  ``apb_pslverr`` and has no effect. An access that is waiting when
+  ``rst_n`` falls ends with ``apb_pslverr``, or normally if its answer has
+  already crossed back.
 * The ECC counters count words, saturate at 0xFFFF, and clear on any
   write. Words read in the core cycle in which the clear takes effect are
   counted after it.
@@ -618,9 +628,11 @@ Memory BIST
 Writing 1 to ``BIST_CTRL`` bit 0 starts a march test of every bank and
 staging macro in all bank ports at the core clock.
 
-* ``core_ready`` falls, and the core behaves as after a core reset:
-  queued descriptors, credits, staged cells and open packets are lost.
-  Any traffic in flight is aborted.
+* ``core_ready`` falls, and queued descriptors, credits, staged cells and
+  open packets are lost as after a core reset. Any traffic in flight is
+  aborted. ``ERROR`` and the ECC counters keep their values, and a slice
+  that the fall of ``core_ready`` cuts sets its bank's bit in
+  ``ERROR.wr_proto``.
 * ``STATUS.bist_busy`` is high while the test runs, for about 1,600
   cycles.
 * When it ends, ``bist_done`` is set, ``BIST_RESULT`` and ``bist_fail``

@@ -299,8 +299,9 @@ The drain holds the first beat of a packet until both conditions of
 length in bytes from ``pkt_len``, ``T`` the port's threshold and
 ``C = L / 512 + 3`` in integer arithmetic, they are:
 
-* the ring has received ``min(L, T + 8C)`` bytes of the packet, counted
-  from its first payload byte, and
+* the ring has received the entry that would hold byte ``min(L, T + 8C)``
+  of the packet if its payload ran to the end of its first cell and each
+  later cell were full (a header and 504 payload bytes), and
 * the payload buffer holds ``min(B, ceil(C / 4) + 1)`` beats of the packet,
   where ``B`` is the packet's number of beats.
 
@@ -324,8 +325,8 @@ bytes, ``C`` = 21) that is seven beats of the eight buffer entries.
    * - ``L`` (bytes)
      - ``C``
      - ``B``
-     - Bytes staged, ``T`` = 64
-     - Bytes staged, ``T`` = 640
+     - Hold (bytes), ``T`` = 64
+     - Hold (bytes), ``T`` = 640
      - Beats buffered
    * - 64
      - 3
@@ -353,8 +354,8 @@ bytes, ``C`` = 21) that is seven beats of the eight buffer entries.
      - 7
 
 Once the first beat has left, ``tvalid`` stays high to the packet's last
-beat for as long as the port's cells arrive in each start slot and
-``core_ready`` stays high.
+beat under the conditions of *Galana-EXB interface*, section Egress
+stream.
 
 One missed start slot
 """""""""""""""""""""
@@ -469,10 +470,10 @@ bad payload word in the same beat. A header with an uncorrectable error
 ends the open packet at once with ``tlast`` and ``tuser``, and the drain
 then discards cells up to the next one whose word 0 is a clean header
 with ``sop``. A header with ``sop`` inside an open packet also ends that
-packet, and a header without ``sop`` outside a packet starts the same
-discard. A segment's byte count is clamped to the end of its cell, and
-the realigner cannot read past a cell. The outcomes at the port are
-given in *Galana-EXB interface*, section Errors.
+packet and starts its own, and a header without ``sop`` outside a packet
+starts the same discard. A segment's byte count is clamped to the end of
+its cell, and the realigner cannot read past a cell. The outcomes at the
+port are given in *Galana-EXB interface*, section Errors.
 
 Memory BIST
 ~~~~~~~~~~~
