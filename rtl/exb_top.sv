@@ -217,7 +217,10 @@ module exb_top
   logic bp_rst_mid;
   logic [NUM_BANKS-1:0] bp_rst_n;
 
-  reset_sync u_core_reset (
+  // the core reset is held four cycles beyond its synchronizer, at least through the sixth edge after it falls: the
+  // partitions enter reset at the fourth edge, and the status they clear there reaches the top's copies at the
+  // fifth edge and the core half of apb_regs at the sixth, so that no value from before their reset passes
+  reset_sync #(.HOLD_STAGES(4)) u_core_reset (
     .clk(clk),
     .rst_in_n(rst_n),
     .rst_out_n(core_rst_n)

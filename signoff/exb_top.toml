@@ -79,11 +79,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain, two flip-flops on pclk, and on clk two followed by four that hold the release"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_reset.rst_q2", "u_core_reset.rst_q2"]
+from = ["u_apb_reset.rst_q2", "u_core_reset.g_hold.rst_hold[3]"]
 reason = "each domain's synchronized reset also resets the other domain's half of the crossings, through a reset synchronizer in that domain"
 
 [[crossing]]
