@@ -283,3 +283,38 @@ report-port-paths:
 	@$(call port_run,SS)
 	@$(call port_run,TT)
 	@$(call port_run,FF)
+
+# the paths from each partition's bist_busy register in every mode, setup at SS and hold at SS and FF, in the partition,
+# at the top through the view and flat, on the sign-off's netlists and parasitics (a report): make report-busy-paths
+BUSY_SIGNOFF ?= $(BUILD)/signoff
+BUSY_DIR := $(CHECK_DIR)/busy
+busy_files = $(BUSY_SIGNOFF)/$(1)/layout/final.v
+busy_spef = $(BUSY_SIGNOFF)/$(1)/parasitics/$(2).spef
+busy_env = BUSY_MODE=$(2) BUSY_CORNER=$(3) BUSY_OUT=$(BUSY_DIR)/$(1)_$(2)_$(3).txt \
+  $(if $(filter partition,$(1)),BUSY_KIND=partition BUSY_TOP=exb_bankport BUSY_SDC=constraints/exb_bankport.sdc \
+    BUSY_LIBS="$(call check_libs,$(3))" BUSY_NETLISTS="$(call busy_files,exb_bankport)" \
+    BUSY_SPEF="$(call busy_spef,exb_bankport,$(3))", \
+  $(if $(filter top,$(1)),BUSY_KIND=top BUSY_TOP=exb_top BUSY_SDC=constraints/exb_top.sdc \
+    BUSY_LIBS="$(call check_libs,$(3)) $(BUILD)/exb_bankport/abstract/exb_bankport_$(3).lib" \
+    BUSY_NETLISTS="$(call busy_files,exb_top)" BUSY_SPEF="$(call busy_spef,exb_top,$(3))", \
+    BUSY_KIND=flat BUSY_TOP=exb_top BUSY_SDC=constraints/exb_top.sdc BUSY_LIBS="$(call check_libs,$(3))" \
+    BUSY_NETLISTS="$(call busy_files,exb_bankport) $(call busy_files,exb_top)" \
+    BUSY_SPEF="$(call busy_spef,exb_top,$(3)) $(call busy_spef,exb_bankport,$(3))"))
+
+.PHONY: report-busy-paths
+report-busy-paths:
+	@mkdir -p $(BUSY_DIR)
+	@status=0; \
+	for kind in partition top flat; do \
+	  for mode in func shift mbist; do \
+	    for corner in SS FF; do \
+	      case $$kind in \
+	        partition) env $(call busy_env,partition,$$mode,$$corner) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/busy_paths.tcl > $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log 2>&1 || status=1 ;; \
+	        top) env $(call busy_env,top,$$mode,$$corner) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/busy_paths.tcl > $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log 2>&1 || status=1 ;; \
+	        flat) env $(call busy_env,flat,$$mode,$$corner) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/busy_paths.tcl > $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log 2>&1 || status=1 ;; \
+	      esac; \
+	      grep -E '^(busy paths|Error)' $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log || { echo "busy paths $$kind $$mode $$corner: FAIL, no result"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status

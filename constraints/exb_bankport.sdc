@@ -33,12 +33,12 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 }
-set test_sel [get_pins {u_mbist.bist_busy$_DFF_P_/QN}]
+set test_sel [get_pins {u_mbist.test_sel$_DFF_P_/QN}]
 if {$mode eq "func"} {
-  # the BIST select flop drives test_sel of every wrapper and its QN holds the complement, so test_sel is 0
+  # the BIST's test_sel register selects the test side of every wrapper; its QN holds the complement, so test_sel is 0
   set_case_analysis 1 $test_sel
 } elseif {$mode eq "mbist"} {
-  # the same flop holds test_sel at 1, so that only the test paths into the macros are timed
+  # the same register holds test_sel at 1, so that only the test paths into the macros are timed
   set_case_analysis 0 $test_sel
 }
 

@@ -76,12 +76,12 @@ foreach pattern {*/fakeram* */fakeregfile*} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells $pattern]
 }
 
-# functional mode inside each partition: the BIST select flop's QN holds the complement of test_sel
-set test_sel {u_mbist.bist_busy$_DFF_P_}
+# functional mode inside each partition: the QN of the BIST's test_sel register holds the complement of test_sel
+set test_sel {u_mbist.test_sel$_DFF_P_}
 foreach inst $partitions {
   set cell [get_cells -quiet "[get_full_name $inst]/$test_sel"]
   if {![llength $cell]} {
-    fail_input "no BIST select flop [get_full_name $inst]/$test_sel"
+    fail_input "no test_sel register [get_full_name $inst]/$test_sel"
   }
   set_case_analysis 1 [get_pins -of_objects $cell -filter "direction == output"]
 }

@@ -81,8 +81,8 @@ if {$level eq "exb_top"} {
   read_sdc $::env(CHIP_SDC)
 } else {
   # the partition's own constraints with every port budget counted from a virtual clock at its mean register
-  # arrival, a figure that the netlist session measures on the tree and the view session reads; the BIST select
-  # flop's case analysis needs the netlist and is set below
+  # arrival, a figure that the netlist session measures on the tree and the view session reads; the test_sel
+  # register's case analysis needs the netlist and is set below
   set file [open $::env(CORR_BLOCK_SDC)]
   set sdc [read $file]
   close $file
@@ -110,7 +110,7 @@ if {$level eq "exb_top"} {
 set_propagated_clock [get_clocks -quiet {clk pclk}]
 
 # inside the netlist: 10% on the macros, whose timing is typical only, as the levels' own constraints set it, and the
-# BIST select flop held in functional and memory test modes
+# BIST's test_sel register held in functional and memory test modes
 if {$kind eq "netlist"} {
   foreach pattern {*/fakeram* */fakeregfile*} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells $pattern]
@@ -118,9 +118,9 @@ if {$kind eq "netlist"} {
   }
   set flops {}
   foreach prefix [expr {$level eq "exb_top" ? [lmap partition $partitions {string cat [get_full_name $partition] /}] : {{}}}] {
-    set flop [get_cells -quiet "${prefix}u_mbist.bist_busy\$_DFF_P_"]
+    set flop [get_cells -quiet "${prefix}u_mbist.test_sel\$_DFF_P_"]
     if {![llength $flop]} {
-      fail_input "no BIST select flop ${prefix}u_mbist.bist_busy\$_DFF_P_"
+      fail_input "no test_sel register ${prefix}u_mbist.test_sel\$_DFF_P_"
     }
     lappend flops $flop
   }

@@ -107,12 +107,6 @@ scheme = "qualified"
 from = ["u_apb.c_rdata"]
 reason = "read data is held from the core's acknowledge toggle until the APB side has taken it on the synchronized toggle"
 
-[[crossing]]
-scheme = "static"
-from = ["g_bp[*].u_bp.bist_busy"]
-modes = ["func", "mbist"]
-reason = "the partition's views hold its BIST select by each mode's case analysis, so its busy output is a constant in both analyses"
-
 # the register map uses word addresses and at most 16 data bits a register
 [[allow]]
 what = "unread_input"

@@ -27,5 +27,5 @@ module exb_bankport (clk, d, q);
   BUFx2_ASAP7_75t_L b10 (.A(c9), .Y(c10));
   DFFHQNx1_ASAP7_75t_L first (.CLK(clk), .D(d), .QN(m));
   DFFHQNx1_ASAP7_75t_L late (.CLK(c10), .D(m), .QN(n));
-  DFFHQNx1_ASAP7_75t_L \u_mbist.bist_busy$_DFF_P_  (.CLK(clk), .D(n), .QN(q));
+  DFFHQNx1_ASAP7_75t_L \u_mbist.test_sel$_DFF_P_  (.CLK(clk), .D(n), .QN(q));
 endmodule

@@ -359,16 +359,16 @@ BANKPORT = """*SPEF "IEEE 1481-1998"
 *P clk I
 *I b1:A I
 *I first:CLK I
-*I u_mbist\\.bist_busy\\$_DFF_P_:CLK I
+*I u_mbist\\.test_sel\\$_DFF_P_:CLK I
 *CAP
 1 clk 0.50
 2 b1:A 0.50
 3 first:CLK 0.50
-4 u_mbist\\.bist_busy\\$_DFF_P_:CLK 0.50
+4 u_mbist\\.test_sel\\$_DFF_P_:CLK 0.50
 *RES
 1 clk b1:A 20.0
 2 clk first:CLK 20.0
-3 clk u_mbist\\.bist_busy\\$_DFF_P_:CLK 20.0
+3 clk u_mbist\\.test_sel\\$_DFF_P_:CLK 20.0
 *END
 
 *D_NET c1 1.00
@@ -506,23 +506,23 @@ BANKPORT = """*SPEF "IEEE 1481-1998"
 *D_NET n 1.00
 *CONN
 *I late:QN O
-*I u_mbist\\.bist_busy\\$_DFF_P_:D I
+*I u_mbist\\.test_sel\\$_DFF_P_:D I
 *CAP
 1 late:QN 0.50
-2 u_mbist\\.bist_busy\\$_DFF_P_:D 0.50
+2 u_mbist\\.test_sel\\$_DFF_P_:D 0.50
 *RES
-1 late:QN u_mbist\\.bist_busy\\$_DFF_P_:D 20.0
+1 late:QN u_mbist\\.test_sel\\$_DFF_P_:D 20.0
 *END
 
 *D_NET q 1.00
 *CONN
-*I u_mbist\\.bist_busy\\$_DFF_P_:QN O
+*I u_mbist\\.test_sel\\$_DFF_P_:QN O
 *P q O
 *CAP
-1 u_mbist\\.bist_busy\\$_DFF_P_:QN 0.50
+1 u_mbist\\.test_sel\\$_DFF_P_:QN 0.50
 2 q 0.50
 *RES
-1 u_mbist\\.bist_busy\\$_DFF_P_:QN q 20.0
+1 u_mbist\\.test_sel\\$_DFF_P_:QN q 20.0
 *END
 """
 
