@@ -58,8 +58,8 @@ destroy_wires [concat $touched $port_nets]
 route_again
 
 # slew misses on the extracted wires, mostly behind long hold-buffer chains, which the estimates put too low, and
-# 2 ps of hold, since sign-off read 0.7 ps less than the extraction here
-repair_rounds 1 0 2
+# 5 ps of hold, since sign-off has read up to 2.6 ps less than this extraction on the boundary registers' inputs
+repair_rounds 1 0 5
 check_antennas -report_file $out/9_eco.antenna.rpt
 global_connect
 
