@@ -124,8 +124,10 @@ the cycle in which the top leaves reset onwards.
      - beat 1 written into the staging macros
 
 A slice is therefore staged 7 cycles after its read slot. The bound is 8
-cycles, set by the egress cut-through latency budget, and the testbench
-asserts it. The spare cycle may be spent on one more spine register only
+cycles, set by the egress cut-through latency budget. Assertions in the
+RTL check it in every bench run: in the top, that each beat reaches its
+port's ``rot_in`` in its cycle, and in ``egress_stage``, that each staged
+beat is written into the macros at the next edge. The spare cycle may be spent on one more spine register only
 if placed timing shows that a lane cannot reach the spine register in one
 cycle. No other stage may be added.
 
@@ -1342,7 +1344,7 @@ measure.
      - four-state simulation
    * - latency from read slot to staging
      - 8 cycles or less
-     - testbench assertion
+     - assertions in the RTL, every bench run
    * - IR maps per rail
      - before and after the fixes
      - IR runs

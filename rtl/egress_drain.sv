@@ -637,4 +637,25 @@ module egress_drain
     tx_tkeep <= buffer_keep[head];
   end
 
+  // checks, held off until the edge after the partition's reset has been seen: its reset comes through registers
+  // that start at random values, and disable iff reads the flag as it is after the edge
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_low <= 1'b1;
+    end
+    reset_seen <= reset_low;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !stage_rd_en || ((7'(stage_wr_count - (read_hold ? macro_seq : read_seq)) - 7'd1) < 7'd64))
+    else $error("staging entry read before it was written");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(entry_load && macro_valid) || (stage_rd_flags[0] == (macro_seq[3:0] == 4'd0)))
+    else $error("staging ring out of step with the cells");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(progress && run_new) || (carry_count == 2'd0))
+    else $error("packet started with words left over");
+
 endmodule

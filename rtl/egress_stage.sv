@@ -96,4 +96,20 @@ module egress_stage
 
   assign bist_rdata = rd_data;
 
+  // the staging latency bound assumes no beat waits for the macros; held off until the edge after the partition's
+  // reset has been seen: its reset comes through registers that start at random values, and disable iff reads the
+  // flag as it is after the edge
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_low <= 1'b1;
+    end
+    reset_seen <= reset_low;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(in_valid && bist_sel))
+    else $error("staged beat not written at the next edge");
+
 endmodule
