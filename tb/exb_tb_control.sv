@@ -79,6 +79,82 @@ module exb_tb_control;
     status_is(4'b0001, what);
   endtask
 
+  // called at a rising edge; rst_n falls lead ns before the next edge, and the bench has seen that edge on return
+  task automatic pulse_core_reset(input real lead, input real width);
+    longint start = env.cycle;
+    short_core_reset(exb_tb.period_ns - lead, width);
+    while (env.cycle < start + 2) env.cycles(1);
+  endtask
+
+  function automatic longint beats_taken();
+    longint count = 0;
+    for (int b = 0; b < NUM_BANKS; b++) count += env.beats_driven[b];
+    return count;
+  endfunction
+
+  // a second fall means that a partition entered reset after core_ready rose, and what the ports took was lost
+  task automatic rises_once(input int watch, input string what);
+    int falls = env.falls;
+    longint beats = beats_taken();
+    int descs = env.descs_sampled.sum();
+    env.wait_ready(3000, what);
+    for (int waited = 0; waited < watch; waited++) begin
+      env.cycles(1);
+      if (env.falls != falls) begin
+        env.fail($sformatf("%s: core_ready fell again after %0d cycles high, with %0d write beats and %0d descriptors taken",
+                           what, env.fall_cycle - env.rise_cycle, beats_taken() - beats, env.descs_sampled.sum() - descs));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_beat0_everywhere(input int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      @(negedge env.clk);
+      #0.05;
+      if (env.wr_valid == '1 && env.wr_first == '1) return;
+    end
+    env.fail("no cycle with beat 0 on every write port");
+  endtask
+
+  // about 30% of the words carry a single or a double error
+  function automatic exb_cell damaged_cell(int size);
+    exb_cell built = one_cell(size);
+    for (int w = 0; w < CELL_WORDS; w++) begin
+      int draw = rng_range(0, 99);
+      if (draw < 12) built.flip_data(w, rng_range(0, 63));
+      else if (draw < 18) built.flip_check(w, rng_range(0, 7));
+      else if (draw < 30) built.double_error(w);
+    end
+    return built;
+  endfunction
+
+  task automatic expect_ecc_cleared(input string what);
+    bit [31:0] value;
+    string counts = "";
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      env.read_reg(env.REG_ECC_CORR + 12'(4 * b), value);
+      if (value != 0) counts = {counts, $sformatf(" ECC_CORR[%0d]=%0d", b, value)};
+      env.read_reg(env.REG_ECC_UNCORR + 12'(4 * b), value);
+      if (value != 0) counts = {counts, $sformatf(" ECC_UNCORR[%0d]=%0d", b, value)};
+    end
+    if (counts != "") env.fail($sformatf("%s: ECC counters not cleared:%s", what, counts));
+  endtask
+
+  // both resets were asserted at fell; rst_n is held for 300 ps and presetn for five pclk cycles, with no traffic
+  task automatic short_power_up(input realtime fell, input string what);
+    #(fell + 0.3 - $realtime);
+    env.rst_n = 1'b1;
+    repeat (5) @(posedge env.pclk);
+    #2.1;
+    env.presetn = 1'b1;
+    env.apb_checking = 1'b1;
+    env.wait_ready(200, what);
+    repeat (10) @(negedge env.pclk);
+    status_is(4'b0001, what);
+    env.expect_reg(env.REG_ERROR, 32'h0, $sformatf("ERROR %s", what));
+  endtask
+
   task automatic run_core_reset();
     int thresholds [PORTS];
     exb_cell kept;
@@ -88,7 +164,19 @@ module exb_tb_control;
     bit error;
     int waits;
     foreach (thresholds[p]) thresholds[p] = THR_MIN + 72 * p;
-    env.watchdog_cycles = 30000;
+    env.watchdog_cycles = 45000;
+
+    // power-up with a short core reset, from the registers' start values; the resets fell in the bench's setup at 10 ps
+    short_power_up(0.01, "after a power-up with a short core reset");
+
+    // repeated during a BIST, because a run whose registers start at zero gives the partitions no stale status
+    env.write_reg(env.REG_BIST_CTRL, 32'h1);
+    env.cycles(300);
+    #0.3;
+    env.rst_n = 1'b0;
+    env.presetn = 1'b0;
+    short_power_up($realtime, "after a short power-up reset during a BIST");
+
     env.start_up(thresholds, 1'b1);
 
     // cell kept across the reset
@@ -183,6 +271,83 @@ module exb_tb_control;
     end
     env.stop_sources();
     env.drain(3000, "core resets in every phase");
+
+    // short core resets during an APB reset, where cfg_ready does not wait for the thresholds
+    random_traffic(-1, READY_HIGH);
+    env.cycles(600);
+    for (int round = 0; round < 3; round++) begin
+      real leads [3] = '{0.18, 0.65, 0.30};
+      real widths [3] = '{0.20, 0.50, 0.95};
+      string what = $sformatf("core reset of %0.0f ps inside an APB reset", 1000.0 * widths[round]);
+      @(negedge env.pclk);
+      env.presetn = 1'b0;
+      fork
+        repeat (40) @(negedge env.pclk);
+        begin
+          int falls;
+          longint start;
+          repeat (10) @(negedge env.pclk);
+          env.cycles(1);
+          falls = env.falls;
+          start = env.cycle;
+          pulse_core_reset(leads[round], widths[round]);
+          if (env.falls != falls + 1 || env.fall_cycle != start + 2) begin
+            env.fail($sformatf("%s: core_ready did not fall at the first edge", what));
+          end
+          rises_once(200, what);
+        end
+      join
+      env.presetn = 1'b1;
+      repeat (10) @(negedge env.pclk);
+      for (int p = 0; p < PORTS; p++) env.write_reg(env.REG_THR + 12'(4 * p), thresholds[p]);
+      env.cycles(300);
+    end
+
+    // short core resets between beat 0 and beat 1 of every port
+    // rst_n falls before the edge that takes beat 0, so the bench sees core_ready low before it would drive beat 1
+    for (int phase = 0; phase < 3; phase++) begin
+      real lead = 0.35 - 0.1 * phase;
+      int falls;
+      wait_beat0_everywhere(200);
+      falls = env.falls;
+      short_core_reset(exb_tb.period_ns / 2.0 - 0.05 - lead, 0.3);
+      env.cycles(2);
+      if (env.falls != falls + 1) env.fail($sformatf("core reset %0d between beats: core_ready did not fall", phase));
+      env.wait_ready(3000, $sformatf("core reset %0d between beats", phase));
+      env.expect_reg(env.REG_ERROR, 32'h0, $sformatf("ERROR after core reset %0d between beats", phase));
+      env.cycles(200);
+    end
+    env.stop_sources();
+    env.drain(6000, "core resets between beats");
+
+    // short core resets while cells with ECC errors are read
+    // reads take every other cycle, and a pulse that falls and rises between two edges an even number of cycles after
+    // a credit meets the last ECC counts that the partitions send before their reset
+    for (int phase = 0; phase < 3; phase++) begin
+      int taken = env.descs_sampled.sum();
+      longint credit_seen;
+      for (int p = 0; p < PORTS; p++) begin
+        exb_cell cells [$];
+        for (int c = 0; c < 10; c++) cells.push_back(damaged_cell(rng_range(64, 500)));
+        traffic.send_cells(p, cells);
+      end
+      while (env.descs_sampled.sum() - taken < 24) env.cycles(1);
+      credit_seen = env.last_credit[0];
+      while (env.last_credit[0] == credit_seen) env.cycles(1);
+      env.cycles(4 * phase);
+      pulse_core_reset(0.40 + 0.15 * phase, 0.3);
+      env.wait_ready(3000, $sformatf("core reset %0d during ECC errors", phase));
+      expect_ecc_cleared($sformatf("core reset %0d during ECC errors", phase));
+      exb_port_model::clear_counts();
+    end
+
+    // short core resets during a BIST
+    for (int phase = 0; phase < 4; phase++) begin
+      env.write_reg(env.REG_BIST_CTRL, 32'h1);
+      env.cycles(50 + 450 * phase);
+      pulse_core_reset(phase % 2 == 0 ? 0.65 : 0.30, 0.6);
+      no_restart($sformatf("core reset of 600 ps %0d cycles into a BIST", 50 + 450 * phase));
+    end
   endtask
 
   task automatic run_apb_reset();
