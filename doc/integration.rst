@@ -357,7 +357,7 @@ Resets and core_ready
      - Synchronizer
      - Clears
    * - ``rst_n``
-     - ``u_core_reset``, two flip-flops on ``clk``, whose output ``u_apb.u_crst_sync`` brings onto ``pclk``
+     - ``u_core_reset``, two flip-flops on ``clk`` and four that hold the release, whose output ``u_apb.u_crst_sync`` brings onto ``pclk``
      - the core, the partitions and the core half of ``apb_regs``, and holds the APB half of the crossings
    * - ``presetn``
      - ``u_apb_reset``, two flip-flops on ``pclk``, whose output ``u_apb.u_prst_sync`` brings onto ``clk``
@@ -365,11 +365,14 @@ Resets and core_ready
 
 Both resets are asserted asynchronously, may be of any length and may be
 released in either order, with no timing relation to either clock. The
-eight flip-flops of the four synchronizers are the only ones with an
+twelve flip-flops of the four synchronizers are the only ones with an
 asynchronous reset. Every other flip-flop is reset synchronously, so
 both clocks must run while their resets are asserted. The synchronized
 core reset reaches the partitions through two pipeline registers and
-their own input register.
+their own input register, so they enter reset three cycles after the
+top. The top's core reset stays asserted through at least the sixth
+``clk`` edge after ``rst_n`` falls, until the status that the partitions
+clear has reached it.
 
 ``core_ready`` leaves from a register at the west edge. It rises when the
 top and every partition are out of reset, the core holds the APB

@@ -571,7 +571,7 @@ and is selected by ``test_sel``.
      - two flip-flops, ``sync_q1`` and ``sync_q2``, with synchronous reset to 0
      -
    * - ``reset_sync``
-     - two flip-flops with asynchronous assert and synchronous release
+     - two flip-flops with asynchronous assert and synchronous release, and ``HOLD_STAGES`` more that hold the release (four in ``u_core_reset``)
      -
 
 The testbench uses models of the three macros in place of the kit's,
@@ -665,7 +665,7 @@ is closed at SS and hold at SS and FF.
      - Case analysis
      - Use
    * - ``func``
-     - ``scan_en`` 0, ``scan_mode`` 0
+     - ``scan_en`` 0, ``scan_mode`` 0, ``test_sel`` 0
      - traffic, with the BIST idle
    * - ``shift``
      - ``scan_en`` 1, ``scan_mode`` 1
@@ -822,16 +822,23 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously, may be of any
 length, and are released through a ``reset_sync`` in their own domain.
-The kit's scan flip-flops have no asynchronous reset, so these two
-synchronizers hold the only asynchronous resets of the design. Every
-other flip-flop has a synchronous active-low reset or none. Datapath
-registers qualified by a valid bit have no reset.
+The kit's scan flip-flops have no asynchronous reset, so the
+``reset_sync`` instances, these two and the two in ``apb_regs`` that
+bring each reset into the other domain, hold the only asynchronous
+resets of the design. Every other flip-flop has a synchronous active-low
+reset or none. Datapath registers qualified by a valid bit have no
+reset.
 
 The synchronized core reset is pipelined through the top to the
 partitions with the same depth to each. All partitions thus leave reset
-in the same cycle and start the slot phase together. A partition's
-``bp_ready`` is a register that is high when the partition is out of
-reset and no BIST runs.
+in the same cycle and start the slot phase together. The partitions
+enter reset three cycles after the top, so ``u_core_reset`` holds the
+release four cycles beyond its two synchronizing flip-flops. The top's
+copies of the partitions' status and the core half of ``apb_regs`` then
+stay in reset until the values that the partitions clear at the start of
+their reset have reached them, whatever the length of the reset. A
+partition's ``bp_ready`` is a register that is high when the partition
+is out of reset and no BIST runs.
 
 ``core_ready`` is a register in the top. It is high when the top and
 every partition are out of reset, ``cfg_ready`` is high and no BIST
@@ -849,7 +856,9 @@ No port takes a transfer while the logic behind it is in reset:
 * each ``tx<p>_tvalid`` is low within eight cycles after ``rst_n``
   falls,
 * a core-side register access completes at once with ``apb_pslverr``
-  while the core is in reset or the crossings' reset handshake runs,
+  while the core is in reset or the crossings' reset handshake runs, and
+  one that is waiting when ``rst_n`` falls ends with ``apb_pslverr``
+  unless its answer has already crossed back,
 * the APB slave takes no transfer while ``presetn`` is asserted.
 
 Crossing reset handshake
@@ -897,10 +906,11 @@ Memory BIST
 ~~~~~~~~~~~
 
 A write of 1 to ``BIST_CTRL`` bit 0 pulses ``bist_start`` in all
-partitions. ``core_ready`` falls, and the core behaves as after a core
-reset. When all partitions have ended their test, ``bist_done`` and
-``BIST_RESULT`` are set, ``core_ready`` rises and the initial credits
-follow.
+partitions. ``core_ready`` falls, and queued descriptors, credits,
+staged cells and open packets are lost as after a core reset, while
+``ERROR`` and the ECC counters keep their values. When all partitions
+have ended their test, ``bist_done`` and ``BIST_RESULT`` are set,
+``core_ready`` rises and the initial credits follow.
 
 Floorplan
 ---------
