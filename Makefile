@@ -86,7 +86,7 @@ $(OUT)/9_route.odb: $(OUT)/8_groute.odb flow/route.tcl flow/corners.tcl flow/$(L
 	$(TWO_CORNERS) $(PNR) flow/route.tcl > $(OUT)/9_route.log 2>&1
 
 # slew and supply repairs on the routed layout
-$(OUT)/9_eco.odb: $(OUT)/9_route.odb flow/$(LEVEL)/eco.tcl flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl \
+$(OUT)/9_eco.odb: $(OUT)/9_route.odb flow/$(LEVEL)/eco.tcl flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl constraints/clock_contract.tcl \
   flow/$(LEVEL)/config.mk $(BLOCK_LATENCY_SS) $(BLOCK_LATENCY_FF)
 	$(TWO_CORNERS) $(PNR) flow/$(LEVEL)/eco.tcl > $(OUT)/9_eco.log 2>&1
 

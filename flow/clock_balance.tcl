@@ -254,3 +254,121 @@ proc balance_clock {clock tables sizes threshold} {
   }
   report_means $clock $tables "balanced"
 }
+
+# pclk clocks only the top's registers, so its tree is delayed to the contract's latency itself: a chain of buffers
+# at its root, as long as leaves its mean register arrival closest to the contract at SS and FF together, each gap
+# counted in its corner's tolerance
+proc contract_gaps {clock label} {
+  set gaps {}
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival $clock $corner]
+    set latency [contract_latency $clock $corner]
+    puts [format "clock balance: %s, %s at %s: the top's registers %.1f ps, contract %s ps, %+.1f ps apart" \
+      $label $clock $corner $mean $latency [expr {$mean - $latency}]]
+    dict set gaps $corner [expr {$latency - $mean}]
+  }
+  return $gaps
+}
+
+proc contract_error {clock gaps} {
+  tcl::mathfunc::max {*}[lmap corner {ss ff} {expr {abs([dict get $gaps $corner]) / [contract_tolerance $clock $corner]}}]
+}
+
+# a chain of buffers between a net and its loads, placed at the loads' middle; returns the new instances
+proc insert_chain {net count master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  set xs 0
+  set ys 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] ok x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+  }
+  set x [expr {int($xs / [llength $loads])}]
+  set y [expr {int($ys / [llength $loads])}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set cells {}
+  set from $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set cell [odb::dbInst_create $block $master "${prefix}_$index"]
+    set wire [odb::dbNet_create $block "clknet_${prefix}_$index"]
+    $wire setSigType CLOCK
+    [$cell findITerm A] connect $from
+    [$cell findITerm Y] connect $wire
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    set from $wire
+  }
+  foreach iterm $loads {
+    $iterm connect $from
+  }
+  return $cells
+}
+
+# the new cells legalized with every other cell held, and their nets routed again
+proc place_and_route_cells {cells} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach cell $cells {
+    lappend touched {*}[wired_nets $cell]
+  }
+  destroy_wires $touched
+  route_again
+}
+
+proc delay_to_contract {clock master_name max_count} {
+  set gaps [contract_gaps $clock "as routed"]
+  if {[contract_error $clock $gaps] <= 0.5 || [dict get $gaps ss] <= 0} {
+    puts "clock balance: $clock within half its tolerance of the contract, or late; no change"
+    return
+  }
+
+  # one buffer measures the delay of a stage at each corner, and the rest of the chain follows it
+  set root [[[ord::get_db_block] findBTerm $clock] getNet]
+  set first [insert_chain $root 1 $master_name contract_delay]
+  place_and_route_cells $first
+  extract_round contract1 0 0
+  set after [contract_gaps $clock "with one $master_name"]
+  set best 1
+  set best_error [contract_error $clock $after]
+  for {set count 2} {$count <= $max_count} {incr count} {
+    set predicted {}
+    foreach corner {ss ff} {
+      set stage [expr {[dict get $gaps $corner] - [dict get $after $corner]}]
+      dict set predicted $corner [expr {[dict get $gaps $corner] - $count * $stage}]
+    }
+    set error [contract_error $clock $predicted]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  puts [format "clock balance: %d stages of %s, predicted within %.2f of the tolerance" $best $master_name $best_error]
+  if {$best > 1} {
+    set output [[[lindex $first 0] findITerm Y] getNet]
+    set rest [insert_chain $output [expr {$best - 1}] $master_name contract_delay_more]
+    place_and_route_cells $rest
+    extract_round contract2 0 0
+  }
+  contract_gaps $clock "balanced"
+}
