@@ -99,13 +99,12 @@ proc split_cells {cells index count} {
   return $groups
 }
 
-# nets of the synchronized resets (the synchronizers' last stages, and the stages that hold the core reset), their
-# buffer trees, and the clears that two gates make of them
+# nets of the synchronized resets, their buffer trees, and the clears that two gates make of them
 proc reset_nets {block} {
   set found [dict create]
   set queue {}
   foreach inst [$block getInsts] {
-    if {[string match *rst_q* [$inst getName]] || [string match *rst_hold* [$inst getName]]} {
+    if {[string match *rst_q* [$inst getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           lappend queue [list [$iterm getNet] 0]
