@@ -302,19 +302,11 @@ busy_env = BUSY_MODE=$(2) BUSY_CORNER=$(3) BUSY_OUT=$(BUSY_DIR)/$(1)_$(2)_$(3).t
     BUSY_SPEF="$(call busy_spef,exb_top,$(3)) $(call busy_spef,exb_bankport,$(3))"))
 
 .PHONY: report-busy-paths
+busy_run = env $(call busy_env,$(1),$(2),$(3)) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/busy_paths.tcl \
+  > $(BUSY_DIR)/$(1)_$(2)_$(3).log 2>&1 || status=1; \
+  grep -E '^(busy paths|Error)' $(BUSY_DIR)/$(1)_$(2)_$(3).log || { echo "busy paths $(1) $(2) $(3): FAIL, no result"; status=1; };
 report-busy-paths:
 	@mkdir -p $(BUSY_DIR)
 	@status=0; \
-	for kind in partition top flat; do \
-	  for mode in func shift mbist; do \
-	    for corner in SS FF; do \
-	      case $$kind in \
-	        partition) env $(call busy_env,partition,$$mode,$$corner) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/busy_paths.tcl > $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log 2>&1 || status=1 ;; \
-	        top) env $(call busy_env,top,$$mode,$$corner) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/busy_paths.tcl > $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log 2>&1 || status=1 ;; \
-	        flat) env $(call busy_env,flat,$$mode,$$corner) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/busy_paths.tcl > $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log 2>&1 || status=1 ;; \
-	      esac; \
-	      grep -E '^(busy paths|Error)' $(BUSY_DIR)/$${kind}_$${mode}_$$corner.log || { echo "busy paths $$kind $$mode $$corner: FAIL, no result"; status=1; }; \
-	    done; \
-	  done; \
-	done; \
+	$(foreach kind,partition top flat,$(foreach mode,func shift mbist,$(foreach corner,SS FF,$(call busy_run,$(kind),$(mode),$(corner))))) \
 	exit $$status
