@@ -499,6 +499,61 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,096 own
+   * - R23a trial: the first rebuild after the reset hold and the case analysis
+     - 1e9d8a4 with the assertions' first guard
+     - exb_bankport
+     - RTL to GDS, whole sign-off into build/try: hold -0.3 ps at SS (cfg_thr[7]) and the record check, so the ECO's hold margin rose to 5 ps (371b0ff); then SIGNOFF PASS but the record
+     - +82.4
+     - 0
+     - +5.3
+     - 560 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 4,224.2 cells
+     - 23,845
+   * - R23 release 1.4 record, make signoff with --record
+     - 4ebe483
+     - both
+     - SIGNOFF PASS at both levels; own checks stopped after two failed on the top: the clock contract (pclk 195.6 ps at SS against 244 +- 10) and four-state reset (scan_out[32])
+     - +82.4; +30.4
+     - 0
+     - +5.3; +7.9
+     - 560; 85 gcells, cleared in detailed routing
+     - 0 (sign-off)
+     - 
+     - 
+   * - R23c trial: scan chains ending on registers that the held core reset clears
+     - 1eee738
+     - exb_top
+     - top rebuilt from its stitch stage; four-state reset passed, the clock contract failed at SS and FF (clk partitions 527.0 ps, top 538.5 ps at SS); reverted in a99172b
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R24 release 1.4, make signoff with --record in a fresh clone
+     - a99172b
+     - exb_bankport
+     - RTL to GDS, whole sign-off, SIGNOFF PASS (0.302% and 0.346%, 43.40 mW); layout byte for byte the checkout's
+     - +82.4
+     - 0
+     - +5.3
+     - 560 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 4,224.2 cells
+     - 23,845
+   * - R24 release 1.4, make signoff with --record in a fresh clone
+     - a99172b
+     - exb_top
+     - RTL to GDS, whole sign-off, SIGNOFF PASS (0.898% and 0.959%, 401.05 mW); every own check passed but four-state reset (scan_out[32]) and the views' correlation (1,176 misses)
+     - +30.4
+     - 0
+     - +7.9
+     - 85 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,375 own
 
 Trial runs of release 1.3 that no release keeps (record ``r21_release.rst``): R21a, sessions on R20's build;
 R21b, the write-beat pins over the bank channels, which moved the partition's tree 14.6 ps and the top's ``pclk``
@@ -511,9 +566,7 @@ R21 is the first row to give them.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
-R21's figures for both levels, written by that run with ``--record``,
-which equal R19's (the partition's equal R15's); the release runs R20
-and R22 compared with them and matched every figure.
+R24's figures for both levels.
 
 Records
 -------
@@ -558,3 +611,7 @@ Records
   the netlists before and after the fix of the chip constraints, the
   causes of the ports outside its bounds, three attempts at the
   write-beat ports, the record run R21 and the release run R22.
+* ``r23_release.rst``: short core resets and the reset hold, the test
+  mode case analysis and the paths from ``bist_busy``, the restored
+  staging assertions, the ``pclk`` delay to the contract, the stitching
+  mend that was reverted, and the run R24 of release 1.4.
