@@ -121,8 +121,9 @@ in `runs/r23_release.rst`.
   on the top's arrival assertions and the bench's scoreboard.
 * No locked limit misstates the requirements; the sign-off fails
   nothing, so `signoff/pending` and `tb/pending` do not exist.
-* CI: `make ci` passed in a fresh clone of commit 7098929 with an empty
-  HOME; it has not been run on release 1.4.
+* CI: `.ci/run` (`make ci`) passed in a fresh clone of commit a12abf2,
+  release 1.4 with its record, with an empty HOME and only PATH,
+  FLOW_HOME and PDK_ROOT in the environment (`ci: 5 passed, 0 failed`).
 * The layout was made by a new run from the changed RTL, not by an ECO
   on release 1.3's database, so no ECO script or patch is left over.
 
