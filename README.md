@@ -119,8 +119,11 @@ in `runs/r23_release.rst`.
   simulate its netlist, nor under the sign-off's mutants, which are
   drawn from the RTL without assertions; the latency claim rests there
   on the top's arrival assertions and the bench's scoreboard.
-* No locked limit misstates the requirements; the sign-off fails
-  nothing, so `signoff/pending` and `tb/pending` do not exist.
+* No locked limit misstates the requirements. The sign-off fails
+  nothing, so `signoff/pending` holds no row of its checks; it lists the
+  two failing own checks (`fourstate`, `views_correlation`) with their
+  figures and causes. Every bench run passes, so `tb/pending` does not
+  exist.
 * CI: `.ci/run` (`make ci`) passed in a fresh clone of commit a12abf2,
   release 1.4 with its record, with an empty HOME and only PATH,
   FLOW_HOME and PDK_ROOT in the environment (`ci: 5 passed, 0 failed`).
