@@ -262,7 +262,12 @@ linked to an empty folder, 17:31 to 18:47::
     fourstate: FAIL, unknown after reset in 3020 of 208916 samples: scan_out[32]
     views correlation: FAIL, 1176 ports outside +2/-10 ps in 8 sessions
 
-It wrote ``runs/signoff.csv``. The record check was therefore not
+It wrote ``runs/signoff.csv``. Both levels' final DEF files and
+netlists are byte for byte those of the checkout's build of a99172b, from
+which the layout pictures in ``runs/`` are drawn (``exb_top_routed.png``,
+``exb_top_placed.png``, ``exb_bankport_routed.png``,
+``exb_bankport_placed.png``, scaled to 900 and 700 pixels wide). The
+failing own checks stand in ``signoff/pending`` with their figures. The record check was therefore not
 judged, and no run with ``--release`` has been made of release 1.4.
 The partition's mutants caught 30 of 30, and 19 of 20 in control with
 two proved equivalent (18 of 20 by its own bench alone); survivor 109
