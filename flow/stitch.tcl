@@ -24,10 +24,12 @@ proc port_net {name} {
   return $net
 }
 
-# clock port behind a register
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# clock port behind a net, through the buffers and gates of the clock's tree
+proc net_clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
       return [[lindex $bterms 0] getName]
@@ -47,6 +49,20 @@ proc clock_root {inst} {
     set net [$input getNet]
   }
   return ""
+}
+
+# clock port behind a register, or behind a partition's clock pin
+proc clock_root {inst} {
+  if {[$inst isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set pin [$iterm getMTerm]
+      if {[$pin getSigType] eq "CLOCK" || [lsearch -exact {clk pclk} [$pin getName]] >= 0} {
+        return [net_clock_root [$iterm getNet]]
+      }
+    }
+    return ""
+  }
+  net_clock_root [[$inst findITerm CLK] getNet]
 }
 
 # serpentine across bins
@@ -99,18 +115,50 @@ proc split_cells {cells index count} {
   return $groups
 }
 
-# nets of the synchronized resets, their buffer trees, and the clears that two gates make of them
-proc reset_nets {block} {
-  set found [dict create]
-  set queue {}
-  foreach inst [$block getInsts] {
-    if {[string match *rst_q* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend queue [list [$iterm getNet] 0]
-        }
+# the reset inputs of the unit's interface (Galana-EXB interface, section Ports), by which the search below starts
+set reset_ports {rst_n presetn}
+
+# a register's asynchronous set and clear pins
+proc async_pin {iterm} {
+  expr {[lsearch -exact {SETN RESETN} [[$iterm getMTerm] getName]] >= 0}
+}
+
+# the top's scan input that the netlist joins to a partition's scan input pin, through buffers: the partition's
+# place in the chains, which its instance name need not tell
+proc scan_port_of {iterm} {
+  if {$iterm eq "NULL"} {
+    error "scan: a partition has no scan input pin"
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+        return $index
       }
     }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "scan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is joined to no scan input port"
+}
+
+# nets that carry a reset, found from the netlist's structure alone: the reset ports, their buffer trees, every
+# register that copies a reset (its D input on a reset net through buffers and inverters only, or its asynchronous
+# set or clear pin on one, as in a synchronizer), and the clears that up to two gates make of them
+proc reset_nets {block ports} {
+  set found [dict create]
+  set queue {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [list [$bterm getNet] 0]
+    }
+  }
+  if {![llength $queue]} {
+    error "scan: none of the reset ports $ports is in the netlist"
   }
   while {[llength $queue]} {
     set queue [lassign $queue entry]
@@ -121,11 +169,20 @@ proc reset_nets {block} {
     dict set found [$net getName] 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || [$inst isBlock] || [string match SDFH* $master] || [string match DFF* $master]} {
+      if {![$iterm isInputSignal] || [$inst isBlock]} {
         continue
       }
-      set next [expr {[regexp {^(BUF|INV|HB)} $master] ? $gates : $gates + 1}]
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        # a register: a copy of the reset through its data input, or a synchronizer's stage through its clear
+        if {[async_pin $iterm] || ([[$iterm getMTerm] getName] eq "D" && $gates == 0)} {
+          set next 0
+        } else {
+          continue
+        }
+      } else {
+        set next [expr {[regexp {^(BUF|INV|HB)} $master] ? $gates : $gates + 1}]
+      }
       if {$next > 2} {
         continue
       }
@@ -137,6 +194,43 @@ proc reset_nets {block} {
     }
   }
   return $found
+}
+
+# whether a register's D input takes, through up to four gates, a register or partition on another clock port: the
+# first stage of a synchronizer, which must not end a chain
+proc first_stage {inst} {
+  set own [clock_root $inst]
+  set seen [dict create]
+  set queue [list [list [[$inst findITerm D] getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {[$gate isBlock] || [$gate findITerm CLK] ne "NULL"} {
+      if {[clock_root $gate] ne $own} {
+        return 1
+      }
+      continue
+    }
+    set next [expr {[regexp {^(BUF|INV|HB)} [[$gate getMaster] getName]] ? $depth : $depth + 1}]
+    if {$next > 4} {
+      continue
+    }
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [list [$iterm getNet] $next]
+      }
+    }
+  }
+  return 0
 }
 
 # whether the gate in front of a register's D input takes a reset net, as a synchronous reset does
@@ -167,14 +261,14 @@ proc safe_end {chain} {
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $chain $index] inst x y
     set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-    if {$distance < $best && ![string match *sync_q1* [$inst getName]] && [cleared_by_reset $inst $::resets]} {
+    if {$distance < $best && [cleared_by_reset $inst $::resets] && ![first_stage $inst]} {
       set last $index
       set best $distance
     }
   }
   if {$last < 0} {
     for {set last [expr {$count - 1}]} {$last > 0} {incr last -1} {
-      if {![string match *sync_q1* [[lindex $chain $last 0] getName]]} {
+      if {![first_stage [lindex $chain $last 0]]} {
         break
       }
     }
@@ -229,7 +323,7 @@ proc stitch {chain in_net out_port} {
   puts [format "scan: %-13s %5d flops, %s to %s" $out_port [llength $chain] [$first getName] [$last getName]]
 }
 
-set resets [reset_nets $block]
+set resets [reset_nets $block $reset_ports]
 puts "scan: [dict size $resets] reset nets"
 
 # scan flops by clock port, at their placed centres in um
@@ -263,9 +357,13 @@ if {[$block findBTerm pclk] eq "NULL"} {
     }
   }
   foreach inst $partitions {
-    regexp {g_bp\\?\[([0-9]+)} [$inst getName] -> bank
+    set first [scan_port_of [$inst findITerm "scan_in\[0\]"]]
+    if {$first % 4} {
+      error "scan: [$inst getName]/scan_in\[0\] is joined to scan_in\[$first\], not to the first of four chains"
+    }
+    set bank [expr {$first / 4}]
     for {set k 0} {$k < 4} {incr k} {
-      set chain [expr {4 * $bank + $k}]
+      set chain [expr {$first + $k}]
       set si [$inst findITerm "scan_in\[$k\]"]
       set in [port_net "scan_in\[$chain\]"]
       if {[$si getNet] ne $in} {
