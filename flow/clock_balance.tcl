@@ -190,11 +190,34 @@ proc best_branch_buffer {clock tables cells sizes} {
     replace_cell $cell $best
   }
   puts [format "clock balance: %d branch buffers of %s, the two levels at most %.1f ps apart" [llength $cells] $best $best_gap]
-  return $best
+  return [list $best $best_gap]
+}
+
+# the branch buffers taken out again, each one's loads joined back to its input net, which is routed again
+proc remove_branch_buffers {cells} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set touched {}
+  foreach cell $cells {
+    set in_net [[$cell findITerm A] getNet]
+    set out_net [[$cell findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $cell} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out_net
+    lappend touched $in_net
+  }
+  destroy_wires $touched
+  route_again
 }
 
 proc balance_clock {clock tables sizes threshold} {
   set gaps [report_means $clock $tables "as routed"]
+  set routed_gap [tcl::mathfunc::max {*}[lmap value [dict values $gaps] {expr {abs($value)}}]]
   set top_early [expr {-[dict get $gaps ss]}]
   if {$top_early < $threshold} {
     puts [format "clock balance: the top's registers are %.1f ps from the partitions' at SS, under %s ps; no change" \
@@ -229,9 +252,15 @@ proc balance_clock {clock tables sizes threshold} {
   route_again
   extract_round balance1 0 0
 
-  # the size that fits best, placed and routed again if it differs from the first
-  set best [best_branch_buffer $clock $tables $cells $sizes]
-  if {$best ne [lindex $sizes 0]} {
+  # the size that fits best, placed and routed again if it differs from the first; none, where every size leaves the
+  # two levels further apart than the tree as routed
+  lassign [best_branch_buffer $clock $tables $cells $sizes] best best_gap
+  if {$best_gap >= $routed_gap} {
+    puts [format "clock balance: every size leaves the levels further apart than %.1f ps as routed; the %d branch buffers are taken out" \
+      $routed_gap [llength $cells]]
+    remove_branch_buffers $cells
+    extract_round balance2 0 0
+  } elseif {$best ne [lindex $sizes 0]} {
     global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
@@ -253,6 +282,99 @@ proc balance_clock {clock tables sizes threshold} {
     extract_round balance2 0 0
   }
   report_means $clock $tables "balanced"
+}
+
+# clk's trunk, the buffers between its port and the tree's first branch, carries every register of both levels, so
+# its sizes move both levels' mean register arrival together, earlier or later, where the balance above moves only the
+# top's registers later: each trunk buffer in turn takes the size that leaves both levels closest to the contract at
+# SS and FF together, each gap counted in its corner's tolerance, twice over the trunk; the sizes that change are
+# legalized and routed again, and the result is measured on the extracted wires
+proc trunk_buffers {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set trunk {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend trunk $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $trunk
+}
+
+proc level_contract_error {clock tables label} {
+  set error 0.0
+  foreach corner {ss ff} {
+    lassign [level_means $clock $corner $tables] top blocks
+    set latency [contract_latency $clock $corner]
+    set tolerance [contract_tolerance $clock $corner]
+    if {$label ne ""} {
+      puts [format "clock balance: %s, %s at %s: top's registers %.1f ps, partitions' %.1f ps, contract %s +- %s ps" \
+        $label $clock $corner $top $blocks $latency $tolerance]
+    }
+    set error [expr {max($error, abs($top - $latency) / $tolerance, abs($blocks - $latency) / $tolerance)}]
+  }
+  return $error
+}
+
+proc aim_trunk {clock tables sizes} {
+  set start [level_contract_error $clock $tables "as balanced"]
+  if {$start <= 0.5} {
+    puts [format "clock balance: both levels within %.2f of the tolerance; the trunk is kept" $start]
+    return
+  }
+  set trunk [trunk_buffers $clock]
+  if {![llength $trunk]} {
+    puts [format "clock balance: %s has no trunk of buffers; the contract stays %.2f of the tolerance off" $clock $start]
+    return
+  }
+  set before [dict create]
+  foreach inst $trunk {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  set best $start
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst $trunk {
+      set keep [[$inst getMaster] getName]
+      foreach size $sizes {
+        if {$size eq $keep} {
+          continue
+        }
+        replace_cell $inst $size
+        set error [level_contract_error $clock $tables ""]
+        if {$error < $best - 0.01} {
+          set best $error
+          set keep $size
+        }
+      }
+      replace_cell $inst $keep
+    }
+  }
+  set changed {}
+  foreach inst $trunk {
+    set old [dict get $before [$inst getName]]
+    if {[[$inst getMaster] getName] ne $old} {
+      puts "clock balance: trunk buffer [$inst getName] $old to [[$inst getMaster] getName]"
+      lappend changed $inst
+    }
+  }
+  puts [format "clock balance: %d of %d trunk buffers resized, predicted within %.2f of the tolerance (%.2f before)" \
+    [llength $changed] [llength $trunk] $best $start]
+  if {[llength $changed]} {
+    place_and_route_cells $changed
+    extract_round trunk 0 0
+  }
+  level_contract_error $clock $tables "trunk aimed"
 }
 
 # pclk clocks only the top's registers, so its tree is delayed to the contract's latency itself: a chain of buffers

@@ -15,6 +15,9 @@ balance_clock clk $latency_tables {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASA
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 2
 source constraints/clock_contract.tcl
+aim_trunk clk $latency_tables {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 delay_to_contract pclk BUFx2_ASAP7_75t_L 6
 
 # the estimates of the earlier stages put the top's clock latency about 40 ps above the extracted one, so the last
