@@ -193,8 +193,8 @@ proc best_branch_buffer {clock tables cells sizes} {
   return [list $best $best_gap]
 }
 
-# the branch buffers taken out again, each one's loads joined back to its input net, which is routed again
-proc remove_branch_buffers {cells} {
+# inserted buffers taken out again, each one's loads joined back to its input net, which is routed again
+proc remove_inserted {cells} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set touched {}
@@ -258,7 +258,7 @@ proc balance_clock {clock tables sizes threshold} {
   if {$best_gap >= $routed_gap} {
     puts [format "clock balance: every size leaves the levels further apart than %.1f ps as routed; the %d branch buffers are taken out" \
       $routed_gap [llength $cells]]
-    remove_branch_buffers $cells
+    remove_inserted $cells
     extract_round balance2 0 0
   } elseif {$best ne [lindex $sizes 0]} {
     global_route -start_incremental
@@ -473,6 +473,12 @@ proc delay_to_contract {clock master_name max_count} {
   set after [contract_gaps $clock "with one $master_name"]
   set best 1
   set best_error [contract_error $clock $after]
+  # no stage at all, where even one leaves the tree further from the contract than as routed
+  set routed_error [contract_error $clock $gaps]
+  if {$routed_error <= $best_error} {
+    set best 0
+    set best_error $routed_error
+  }
   for {set count 2} {$count <= $max_count} {incr count} {
     set predicted {}
     foreach corner {ss ff} {
@@ -486,7 +492,10 @@ proc delay_to_contract {clock master_name max_count} {
     }
   }
   puts [format "clock balance: %d stages of %s, predicted within %.2f of the tolerance" $best $master_name $best_error]
-  if {$best > 1} {
+  if {$best == 0} {
+    remove_inserted $first
+    extract_round contract2 0 0
+  } elseif {$best > 1} {
     set output [[[lindex $first 0] findITerm Y] getNet]
     set rest [insert_chain $output [expr {$best - 1}] $master_name contract_delay_more]
     place_and_route_cells $rest
