@@ -16,15 +16,24 @@ RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 # LVT gives the flops and clock buffers, SLVT faster gates and RVT the clock gate cell alone
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 gate_libs = $(foreach group,INVBUF AO OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_$(2)_nldm_2*.lib.gz))
-corner_libs = $(call gate_libs,LVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib $(call gate_libs,SLVT,$(1)) \
-              $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(MACROS:%=$(LIB_DIR)/%.lib) $(BLOCK_LIBS_$(1))
+cell_libs = $(call gate_libs,LVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib $(call gate_libs,SLVT,$(1)) \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(MACROS:%=$(LIB_DIR)/%.lib)
+corner_libs = $(call cell_libs,$(1)) $(BLOCK_LIBS_$(1))
 SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
+# the stages up to detailed routing read the blocks' views named LAYOUT_BLOCK_*, where a level names them, and the ECO
+# stage and all after it the blocks' final views
+layout_libs = $(call cell_libs,$(1)) $(or $(LAYOUT_BLOCK_LIBS_$(1)),$(BLOCK_LIBS_$(1)))
+LAYOUT_SLOW_LIBS := $(call layout_libs,SS)
+LAYOUT_FAST_LIBS := $(call layout_libs,FF)
+LAYOUT_BLOCK_FILES := $(or $(LAYOUT_BLOCK_LEFS),$(BLOCK_LEFS)) $(or $(LAYOUT_BLOCK_LIBS_SS),$(BLOCK_LIBS_SS))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
-             $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACROS:%=$(LEF_DIR)/%.lef) $(BLOCK_LEFS)
+KIT_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACROS:%=$(LEF_DIR)/%.lef)
+CELL_LEFS := $(KIT_LEFS) $(BLOCK_LEFS)
+LAYOUT_CELL_LEFS := $(KIT_LEFS) $(or $(LAYOUT_BLOCK_LEFS),$(BLOCK_LEFS))
 
 # DFFHQx4 has no scan twin, and the rest is the platform's list
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
@@ -52,13 +61,20 @@ route: $(OUT)/9_route.odb
 eco: $(OUT)/9_eco.odb
 final: $(OUT)/final/$(LEVEL).gds
 
-$(OUT)/synth/$(LEVEL).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(BLOCK_LIBS_SS)
+# the stages up to detailed routing on the blocks' layout views
+$(OUT)/2_floorplan.odb $(OUT)/3_grid.odb $(OUT)/4_scan.odb $(OUT)/5_place.odb $(OUT)/6_stitch.odb: \
+  export LIB_FILES := $(LAYOUT_SLOW_LIBS)
+$(OUT)/2_floorplan.odb $(OUT)/3_grid.odb $(OUT)/4_scan.odb $(OUT)/5_place.odb $(OUT)/6_stitch.odb: \
+  export LEF_FILES := $(TECH_LEF) $(LAYOUT_CELL_LEFS)
+
+$(OUT)/synth/$(LEVEL).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(or $(LAYOUT_BLOCK_LIBS_SS),$(BLOCK_LIBS_SS))
 	@mkdir -p $(@D)
 	@echo "synthesis of $(LEVEL), log in $(@D)/synth.log"
-	@SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \
+	@SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(LAYOUT_SLOW_LIBS)" SYNTH_LEFS="$(LAYOUT_CELL_LEFS)" \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 
-$(OUT)/2_floorplan.odb: $(OUT)/synth/$(LEVEL).v flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/config.mk flow/load.tcl $(SDC_FILE) $(BLOCK_LEFS)
+$(OUT)/2_floorplan.odb: $(OUT)/synth/$(LEVEL).v flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/config.mk flow/load.tcl $(SDC_FILE) \
+  $(LAYOUT_BLOCK_FILES)
 	$(PNR) flow/$(LEVEL)/floorplan.tcl > $(OUT)/2_floorplan.log 2>&1
 
 $(OUT)/3_grid.odb: $(OUT)/2_floorplan.odb flow/$(LEVEL)/grid.tcl $(wildcard flow/$(LEVEL)/bumps.tcl)
@@ -75,15 +91,16 @@ $(OUT)/6_stitch.odb: $(OUT)/5_place.odb flow/stitch.tcl flow/$(LEVEL)/config.mk
 
 # from the clock tree on, timing and hold repair see the SS and FF corners together
 TWO_CORNERS = LIB_FILES= SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
+LAYOUT_TWO_CORNERS = LIB_FILES= SLOW_LIB_FILES="$(LAYOUT_SLOW_LIBS)" FAST_LIB_FILES="$(LAYOUT_FAST_LIBS)"
 
 $(OUT)/7_cts.odb: $(OUT)/6_stitch.odb flow/cts.tcl flow/scan_order.tcl flow/corners.tcl $(SDC_FILE) flow/$(LEVEL)/config.mk
-	$(TWO_CORNERS) $(PNR) flow/cts.tcl > $(OUT)/7_cts.log 2>&1
+	$(LAYOUT_TWO_CORNERS) $(PNR) flow/cts.tcl > $(OUT)/7_cts.log 2>&1
 
 $(OUT)/8_groute.odb: $(OUT)/7_cts.odb flow/groute.tcl flow/corners.tcl flow/$(LEVEL)/config.mk
-	$(TWO_CORNERS) $(PNR) flow/groute.tcl > $(OUT)/8_groute.log 2>&1
+	$(LAYOUT_TWO_CORNERS) $(PNR) flow/groute.tcl > $(OUT)/8_groute.log 2>&1
 
 $(OUT)/9_route.odb: $(OUT)/8_groute.odb flow/route.tcl flow/corners.tcl flow/$(LEVEL)/config.mk
-	$(TWO_CORNERS) $(PNR) flow/route.tcl > $(OUT)/9_route.log 2>&1
+	$(LAYOUT_TWO_CORNERS) $(PNR) flow/route.tcl > $(OUT)/9_route.log 2>&1
 
 # slew and supply repairs on the routed layout
 $(OUT)/9_eco.odb: $(OUT)/9_route.odb flow/$(LEVEL)/eco.tcl flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl constraints/clock_contract.tcl \
@@ -150,6 +167,11 @@ $(OUT)/%.png: $(OUT)/%.def flow/image.tcl
 ifneq ($(LEVEL),exb_bankport)
 $(BUILD)/exb_bankport/abstract/%:
 	$(MAKE) LEVEL=exb_bankport abstract
+
+# the partition's layout before its ECO moves the input ports' first cells beside their pins, whose views the top is
+# laid out on up to detailed routing
+$(BUILD)/exb_bankport_base/abstract/%:
+	$(MAKE) LEVEL=exb_bankport OUT=$(BUILD)/exb_bankport_base PORT_CELLS=0 abstract
 
 $(BUILD)/exb_bankport/abstract_placed/%:
 	$(MAKE) LEVEL=exb_bankport OUT=$(BUILD)/exb_bankport BLOCK_LEFS= BLOCK_NAME= abstract-placed
@@ -358,7 +380,8 @@ ci-function: sram-views
 # the top is synthesized and judged early against the placed partition's views
 ci-early: sram-views
 	signoff run signoff/exb_bankport.toml --early $(BUILD)/exb_bankport/5_place.def --out $(CI)/exb_bankport.early
-	$(MAKE) LEVEL=exb_top BP_VIEWS=$(BUILD)/exb_bankport/abstract_placed OUT=$(CI)/exb_top synth
+	$(MAKE) LEVEL=exb_top BP_VIEWS=$(BUILD)/exb_bankport/abstract_placed BP_LAYOUT_VIEWS=$(BUILD)/exb_bankport/abstract_placed \
+	  OUT=$(CI)/exb_top synth
 	signoff run signoff/exb_top.toml --early $(CI)/exb_top/synth/exb_top.v -D bp_views=$(BUILD)/exb_bankport/abstract_placed --out $(CI)/exb_top.early
 
 ci-checks:

@@ -272,9 +272,20 @@ proc place_port_cells {max_distance} {
     if {$distance <= $max_distance * $dbu} {
       continue
     }
+    # a pin on the west or east edge: the cell just inside that edge, level with the pin
+    set width [[$inst getMaster] getWidth]
+    set to_side [expr {min($px - [$die xMin], [$die xMax] - $px)}]
+    set to_end [expr {min($py - [$die yMin], [$die yMax] - $py)}]
+    if {$to_side < $to_end} {
+      set x [expr {$px - [$die xMin] < [$die xMax] - $px ? [$die xMin] : [$die xMax] - $width}]
+      set y [expr {$py - $row_height / 2}]
+      dict set targets [$inst getName] [list $px $py [list $x] $y]
+      $inst setLocation $x $y
+      lappend moved $inst
+      continue
+    }
     # the row just inside the pin's edge, beside the macro that lies under the pin, on the side nearer the pin; a cell
     # that the legalization then takes farther away than the other side is tried there once more
-    set width [[$inst getMaster] getWidth]
     set y [expr {$py - [$die yMin] < [$die yMax] - $py ? [$die yMin] : [$die yMax] - $row_height}]
     set sides [list [expr {$px - $width / 2}]]
     foreach macro $macros {

@@ -32,10 +32,10 @@ BLOCK_LIBS_TT :=
 BLOCK_LIBS_FF :=
 BLOCK_GDS :=
 
-# the ECO stage leaves each input port's first cell where the placement put it: moving the cells of long port wires
-# beside their pins holds the view's lumped pin capacitance to the layout, but rebuilding the top on the views that
-# this changes moved its clock tree up to 27 ps off the clock contract (the record of release 1.3)
-PORT_CELLS := 0
+# the ECO stage moves each input port's first cell beside its pin where the placement left it far away, so that the
+# view's lumped pin capacitance holds to the layout on the write-beat pins; the top's ECO aims its clock tree at the
+# clock contract on whatever views this gives
+PORT_CELLS := 1
 
 # the routed layout takes the ECO stage before fill and views
 FINAL_FROM := 9_eco

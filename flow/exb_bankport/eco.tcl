@@ -17,8 +17,8 @@ add_pdn_connect -grid regfiles_eco -layers {M5 M6}
 pdngen
 global_connect
 
-# each input port's first cell beside its pin, where the view's lumped pin capacitance holds (PORT_CELLS = 1); off,
-# because the views that it changes move the top's clock tree off the clock contract when the top is rebuilt on them
+# each input port's first cell beside its pin, where the view's lumped pin capacitance holds (PORT_CELLS = 1); the top
+# is laid out on the views of this layout without them (PORT_CELLS = 0) and takes the final views in its ECO stage
 set port_nets {}
 if {[info exists ::env(PORT_CELLS)] && $::env(PORT_CELLS)} {
   set port_nets [place_port_cells 5.0]

@@ -31,6 +31,13 @@ BLOCK_LIBS_SS := $(BP_VIEWS)/exb_bankport_SS.lib
 BLOCK_LIBS_TT := $(BP_VIEWS)/exb_bankport_TT.lib
 BLOCK_LIBS_FF := $(BP_VIEWS)/exb_bankport_FF.lib
 BLOCK_GDS := $(BUILD)/exb_bankport/final/exb_bankport.gds
+# the views on which the top is laid out up to detailed routing: those of the partition's layout before its ECO moves
+# the input ports' first cells beside their pins (PORT_CELLS), which change its views only at those pins; the top's ECO
+# stage then takes in the final views, so that the partition's ECO leaves the top's placement and clock tree as they are
+BP_LAYOUT_VIEWS ?= $(BUILD)/exb_bankport_base/abstract
+LAYOUT_BLOCK_LEFS := $(BP_LAYOUT_VIEWS)/exb_bankport.lef
+LAYOUT_BLOCK_LIBS_SS := $(BP_LAYOUT_VIEWS)/exb_bankport_SS.lib
+LAYOUT_BLOCK_LIBS_FF := $(BP_LAYOUT_VIEWS)/exb_bankport_FF.lib
 # the partition's mean register latency behind its clock pin against the pin's slew, to which the ECO balances the tree
 BLOCK_LATENCY_SS := $(BP_VIEWS)/exb_bankport_SS.latency
 BLOCK_LATENCY_FF := $(BP_VIEWS)/exb_bankport_FF.latency

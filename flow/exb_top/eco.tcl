@@ -20,6 +20,13 @@ aim_trunk clk $latency_tables {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_7
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 delay_to_contract pclk BUFx2_ASAP7_75t_L 6
 
+# each input port's first cell beside its pin, where the top's view lumps the wire between them into the pin's
+# capacitance (the APB and descriptor inputs on the west edge, whose first cells lay up to 79 um inside); the repairs
+# below then see the moved cells
+global_route -start_incremental
+destroy_wires [place_port_cells 5.0]
+route_again
+
 # the estimates of the earlier stages put the top's clock latency about 40 ps above the extracted one, so the last
 # setup and hold misses are repaired on the extracted wires; design repair stays off, because over the partitions it
 # buffers some 1,800 nets that no limit asks for, and the margins cover the 4 ps of setup and 6 ps of hold by which
