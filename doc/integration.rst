@@ -9,19 +9,11 @@ defined in *Galana-EXB interface*, and its structure in *Galana-EXB
 specification*. The chip needs only the top's views. The partition's
 views serve flat timing and checks of the whole block.
 
-Every figure below was measured on the layouts of run R10, R13, the
-release run R14, the run R15 of release 1.1 or the run R19 of release
-1.2, as each row or table says. The five have the same outline, pins,
-bumps and scan chains. R13
-changed the hold padding, the partition's port budgets and the top's M9
-straps, and R14 the top's M9 straps and supply pins again; R14's
-partition equals R13's and its top differs only in M9, the bump pins and
-a few hold cells. R15 adds one M5 pair inside the partition, which moves
-its cells and hold padding slightly, and counts each SRAM's power once.
-R19 delays the top's own registers' clock by two buffers, to the
-partitions' mean arrival, and pads hold at eleven more endpoints of
-the top. Release 1.3 (runs R21 and R22) repeats R19's layouts byte for
-byte. ``make
+Every figure below that depends on the layout was measured on the
+layouts of run R25, ``make signoff`` of release 1.5 in a fresh clone of
+its commit, or read from that run's build with the reports named beside
+it; a figure from another run names it, and describes a method rather
+than the delivered layout. ``make
 report-integration`` prints the figures that depend on the layout
 (outline, pins, clock pins and supply pins) from each level's final
 database, so that they can be read again on a later layout.
@@ -200,50 +192,51 @@ variation, with the pin driven by a ``BUFx2_ASAP7_75t_L`` and the
 extracted wires of both levels. ``clk`` reaches the top's own registers
 and the partitions' registers at the same mean within 5 ps: the tree
 builder balances the top's tree to the partitions' clock pins, and the
-top's last layout stage then delays the branches that feed only the
-top's registers by one buffer each, sized on the extracted wires so that
-their mean meets the partitions' (*Layout flow*, section Clock
-trees). Both means meet the unit's clock contract (*Galana-EXB
+top's last layout stage, on the extracted wires, delays the branches
+that feed only the top's registers by one buffer each where that brings
+the two means closer, and sizes the buffers of the clock's trunk so
+that both means come closest to the contract (*Layout flow*, section
+Clock trees). Both means meet the unit's clock contract (*Galana-EXB
 interface*, section Clock contract), which is the latency at which the
 chip clocks the logic outside the unit.
 
-.. list-table:: Insertion delay (ps), release run R20 (the record run R19 gave the same)
+.. list-table:: Insertion delay (ps), run R25
    :header-rows: 1
 
    * - Corner
-     - ``clk``, top's 3,398 registers
+     - ``clk``, top's 3,402 registers
      - ``clk``, partitions' 57,392 registers
      - ``clk``, partition clock pins
      - ``clk``, spread over all registers
      - ``pclk``, 183 registers
      - Clock contract, ``clk`` and ``pclk``
    * - SS
-     - 515.6
-     - 516.6
-     - 289.4
-     - 31.9
-     - 243.6
+     - 515.1
+     - 518.5
+     - 282.2
+     - 30.9
+     - 247.4
      - 517 +- 10, 244 +- 10
    * - TT
-     - 392.4
-     - 391.0
-     - 222.4
-     - 23.0
-     - 183.4
+     - 392.3
+     - 392.3
+     - 216.6
+     - 18.2
+     - 187.1
      - 392 +- 8, 183 +- 8
    * - FF
-     - 322.9
-     - 320.5
-     - 184.6
-     - 20.7
-     - 148.7
+     - 322.6
+     - 320.7
+     - 179.6
+     - 17.7
+     - 152.7
      - 321 +- 6, 149 +- 6
 
 The register figures come from flat timing of the whole block
-(``make check-clock-contract``, at each corner), on the release build of
-R20. The partition clock
-pins were timed on the top alone, with the partitions' Liberty views
-(``make report-port-paths`` on R20's build). A Liberty view of a routed level is a
+(``make check-clock-contract``, at each corner, in R25). The partition
+clock pins were timed on the top alone, with the partitions' Liberty
+views (``make report-port-paths`` on R25's build; the mean of the eight
+pins, which lie 279.7 to 285.9 ps apart at SS). A Liberty view of a routed level is a
 timing model whose arcs start at its clock pin and so contain its tree
 (the partition's arc from ``clk`` to ``tx_tvalid`` is 395 ps at SS), and
 a chip timer that reads the top's views needs no latency for the block.
@@ -255,8 +248,9 @@ Port budgets
 
 Budgets are external delays against the clock at one reference register,
 the top's register nearest the mean arrival of the top's registers of
-that clock (515.6 ps behind the ``clk`` pin at SS in run R19, within the
-clock contract's 517 +- 10 ps, see `Clocks`_). An input
+that clock (the top's registers' mean is 515.1 ps behind the ``clk`` pin
+at SS in run R25, within the clock contract's 517 +- 10 ps, see
+`Clocks`_). An input
 budget is the latest arrival at the pin after that edge, and an output
 budget is the time left to the chip from the pin to its capturing
 register, setup included. The minimum delay is 0 in every mode and
@@ -468,21 +462,21 @@ pads is the chip's.
    * - top, from the bump pins to the partition pins and the spine's cells
      - 1.9% (13.3 mV)
      - 2.375%
-     - 0.898% VDD, 0.959% VSS (sign-off, R15)
+     - 0.899% VDD, 0.959% VSS (sign-off, R25)
    * - partition, from its M6 pins to its cells
      - 0.5% (3.5 mV)
      - 0.625%
-     - 0.343% VDD, 0.355% VSS (sign-off, R15)
+     - 0.298% VDD, 0.330% VSS (sign-off, R25)
    * - block
      - 2.4% (16.8 mV)
      - 3% (21 mV)
-     - 1.241% VDD, 1.314% VSS, which is 1.55% and 1.64% at 1.25 times
+     - 1.197% VDD, 1.289% VSS, which is 1.50% and 1.61% at 1.25 times
 
 The drop analyses hold every VDD bump at 0.7 V and every VSS bump at 0 V.
-At the virus run the block draws 396.5 mW (43.32 mW in each partition,
-24.5 mW of it the SRAMs' at full activity, and 49.9 mW in the top's own
-cells, R15), which is 0.57 A on each rail, or 11.6 mA a bump on average.
-At 1.25 times that is 0.71 A and 14.4 mA a bump. The top's drop is
+At the virus run the block draws 397.6 mW (43.41 mW in each partition,
+24.5 mW of it the SRAMs' at full activity, and 50.3 mW in the top's own
+cells, R25), which is 0.57 A on each rail, or 11.6 mA a bump on average.
+At 1.25 times that is 0.71 A and 14.5 mA a bump. The top's drop is
 computed with each partition at 44 mW, its power rounded up.
 The constraints time the block with the libraries' own voltages (0.63 V
 at SS, 0.7 V at TT, 0.77 V at FF) and no drop. At the slow corner the
@@ -565,7 +559,7 @@ test enables, which keep the gated clocks running in shift.
 ``scan_mode`` is buffered to the partitions' pins but drives no logic at
 either level, and only the constraints hold it. The chains were shifted end to end in the netlists with
 ``rst_n`` and ``presetn`` high and both clocks on one 100 MHz waveform
-(``make check-scan-flush``, R10). No capture mode is constrained or
+(``make check-scan-flush``, R25). No capture mode is constrained or
 checked.
 
 The macros are tested by the memory BIST through ``BIST_CTRL`` and
@@ -612,19 +606,19 @@ names with ``exb_bankport`` in place of ``exb_top``, except that its
 Liberty views are functional only and named by corner alone
 (``exb_bankport_SS.lib``), as the top reads them.
 
-The ``mbist`` views equal the functional ones in every arc at every
-corner. The ``shift`` views differ from them at SS in the minimum pulse
-width of ``clk`` alone, which the 10 ns period sets, and equal them at
-TT and FF (run R19, compared arc by arc by ``make views-check``). The
+The ``mbist`` and ``shift`` views equal the functional ones in all 9,762
+arcs at every corner, within 0.01 (run R25, compared arc by arc by
+``make views-check``). The
 scan-in setup and hold arcs and the scan-out clock-to-output arcs stand
 in every mode's view, since the views' arcs do not follow the case
 analysis of ``scan_en``; a chip times them at 100 MHz with the ``shift``
 view and the ``shift`` constraints. ``make views-check`` reads each
 mode's view in a chip of the top alone with the outside logic clocked at
 the clock contract's latency (``constraints/exb_chip.sdc``), and fails on
-any negative setup slack at SS or hold slack at SS or FF: in runs R19
-and R21 the worst were +57.3 ps of setup at SS and +14.9 ps of hold at
-FF, on ``desc_credit[3]``, in ``func`` and ``mbist``. The kit's extraction
+any negative setup slack at SS or hold slack at SS or FF: in run R25
+the worst were +55.3 ps of setup at SS (``desc_addr[5]``) and +35.0 ps
+of hold at SS and +14.2 ps at FF (``desc_credit[7]``), in ``func`` and
+``mbist``. The kit's extraction
 rules have one corner, so the three SPEF files of a level give equal net
 capacitances. The
 database is read only by the router that wrote it, and other tools read
@@ -679,8 +673,8 @@ nominal latency. On ``tx0_tready`` at SS the top's sign-off takes its
 reference edge at 562.8 ps and flat timing in the top's constraints at
 556.7 ps, against the contract's 517 ps, which is why the views check
 reads +57.3 ps of setup where the top's sign-off reads +20.8 ps and flat
-timing +17.7 ps (release run R20). Flat timing in the chip's constraints
-reads the same port at +57.4 ps (run R21).
+timing +17.7 ps (release run R20, on release 1.2's layout). Flat timing
+in the chip's constraints read the same port at +57.4 ps (run R21).
 
 Correlation with the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -696,45 +690,29 @@ The top runs in ``func``, ``shift`` and ``mbist`` and the partition in
 ``func``, its only view, at SS and FF. A view may read at most 2 ps more
 slack than the netlist and at most 10 ps less (setup judged at SS, hold
 at SS and FF). The worst port of each interface is written to
-``build/views/correlation/table.txt``; the record
-``runs/r21_release.rst`` gives the tables.
+``build/views/correlation/table.txt``; the records
+``runs/r21_release.rst`` and ``runs/r25_release.rst`` describe it.
 
-Every interface but two lies within the bounds on both levels in every
-mode, most within 2 ps either way. The ports outside
-them, in run R21:
+Each level's layout stage places the first cell of every input port
+that lies more than 5 um from its pin beside the pin, since the view
+lumps the wire between them into the pin's capacitance (*Layout flow*,
+section Views). In run R25 every interface of both levels lies within
+the bounds in every mode, the most optimistic port at +1.2 ps (the
+partition's ``wr_data[93]`` hold at FF) and the top's write beats within
++1.1 and -1.3 ps, but for two APB inputs of the top:
+``apb_pwdata[14]`` and ``apb_pwdata[2]`` read hold 12.9 and 11.8 ps
+worse in the view than in the netlist at SS (8.2 ps at FF, within the
+bound). Both paths end in an ``AO32x1`` through its ``A2`` input with a
+slow edge (73 and 51 ps), a cell whose falling arc from ``A2`` the model
+writer's timer read at 19.8 ps where the netlist session's read
+39.0 ps, at equal transition (43.8 ps) and load (0.82 fF), on a trial
+layout of the partition (run R21b). This errs on the safe side.
 
-* The partition's write-beat inputs whose pins stand over a bank macro
-  or far from their first cell: the view lumps up to 22 fF of wire into
-  the pin, so the driver outside reads slower on the view than on the
-  real wire. The view reads hold up to 9.1 ps better than the netlist at
-  SS (``wr_addr[3]``) and 7.7 ps at FF, and setup 10.2 ps worse
-  (``wr_addr[5]``). The top's view carries the same error through the
-  partitions' views in its writing session, up to 8.6 ps at SS and
-  5.4 ps at FF on ``wr6_addr[3]``.
-* The top's APB inputs: ``apb_paddr[2]`` to ``apb_paddr[4]`` and
-  ``apb_pwdata[9]`` read 2.0 to 2.2 ps better hold in the view at FF, and
-  ``apb_paddr[2]`` 2.1 ps at SS (8.8 fF lumped at its pin); six
-  ``apb_paddr`` bits and
-  ``apb_pwdata[13]`` read hold 10.4 to 12.2 ps worse, because the model
-  writer's own timer reads their data paths faster than the netlist
-  session's timer does. The path of ``apb_pwdata[13]`` ends in an
-  ``AO32x1``, a cell whose falling arc from ``A2`` the model writer's
-  timer read at 19.8 ps where the
-  netlist session's read 39.0 ps, at equal transition (43.8 ps) and
-  load (0.82 fF), on a trial layout of the partition (run R21b). This
-  errs on the safe side.
-
-A chip that integrates the unit therefore takes up to 8.6 ps of extra
-hold margin on the top's write-beat inputs at SS and 5.4 ps at FF, and
-2.2 ps on ``apb_paddr[2]`` to ``apb_paddr[4]`` and ``apb_pwdata[9]``; every other port's view is within 2 ps of
-the layout or reads less slack. The top's own sign-off reads the
-partitions through the same views, so its hold into the partitions'
-write-beat pins is optimistic by as much; flat timing, which reads the
-netlists, passes hold at SS and FF. Moving the first cell of each long
-write-beat wire beside its pin in the partition's ECO brought every
-write-beat port within 1.5 ps, but the top rebuilt on the views that
-this changes missed the clock contract, so release 1.3 keeps release
-1.2's layouts (record ``runs/r21_release.rst``).
+A chip that integrates the unit therefore needs no extra hold margin on
+any port beyond 1.2 ps: every port's view is within 2 ps of the layout
+or reads less slack. The top's own sign-off reads the partitions through
+the same views, and flat timing, which reads the netlists, passes hold
+at SS and FF.
 
 Open items
 ----------
@@ -745,8 +723,8 @@ Open items
   and FF.
 * The Liberty views' clock-to-output arcs carry no derates, so the chip
   constraints derate them (``constraints/exb_chip.sdc``).
-* Ports outside the views' correlation bounds: 128 write-beat inputs
-  of the top and 16 of the partition, and 11 APB inputs of the top (see
-  `Correlation with the netlists`_).
+* Ports outside the views' correlation bounds: ``apb_pwdata[14]`` and
+  ``apb_pwdata[2]`` of the top, whose views read hold up to 12.9 ps less
+  than the netlist at SS (see `Correlation with the netlists`_).
 * No scan capture mode is defined, so nothing beyond shift has been
   checked for test.
