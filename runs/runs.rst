@@ -554,6 +554,72 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,375 own
+   * - R25a trial: reset nets found by structure, clk's trunk aimed at the contract
+     - 61f50b4
+     - exb_top
+     - top rebuilt from its stitch stage on release 1.4's partition; as routed clk 523.2 / 527.1 ps at SS, 331.3 / 329.6 ps at FF (top / partitions), after the trunk 515.0 / 518.9 and 322.6 / 320.9 ps (ECO figures)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R25b trial: partition port cells, top rebuilt from synthesis on their views
+     - 61f50b4 with PORT_CELLS = 1
+     - both
+     - write beats of both levels within +1.3 / -1.3 ps, APB +3.1 ps (27 port checks out); top's clk tree 552.3 ps at SS as routed, 540.8 ps after the trunk: contract missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R25c to R25e trials: three other top trees on the port-cell views
+     - 61f50b4 with changes
+     - exb_top
+     - largest tree buffers 537.3 ps, wide inner clock nets 555.2 ps, views from the partition's 9_route 551.8 ps (partitions' mean at SS as routed); none reached the contract
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R25f trial: the top laid out on the partition's views without port cells, port cells at both levels
+     - e45274e
+     - both
+     - checkout's build; four-state reset passed; correlation 6 port checks out (apb_pwdata[14] -12.9 ps, apb_pwdata[2] -11.8 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R25 release 1.5, make signoff with --record in a fresh clone
+     - e45274e
+     - exb_bankport
+     - RTL to GDS, whole sign-off, SIGNOFF PASS (0.298% and 0.330%, 43.41 mW)
+     - +83.1
+     - 0
+     - +5.6
+     - 560 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 4,224.6 cells
+     - 23,853
+   * - R25 release 1.5, make signoff with --record in a fresh clone
+     - e45274e
+     - exb_top
+     - RTL to GDS, whole sign-off, SIGNOFF PASS (0.899% and 0.959%, 402.34 mW); every own check passed but the views' correlation (6 port checks)
+     - +18.2
+     - 0
+     - +5.7
+     - 87 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 250,590 die
+     - 33,357 own
 
 Trial runs of release 1.3 that no release keeps (record ``r21_release.rst``): R21a, sessions on R20's build;
 R21b, the write-beat pins over the bank channels, which moved the partition's tree 14.6 ps and the top's ``pclk``
@@ -566,7 +632,7 @@ R21 is the first row to give them.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
-R24's figures for both levels.
+R25's figures for both levels.
 
 Records
 -------
@@ -615,3 +681,7 @@ Records
   mode case analysis and the paths from ``bist_busy``, the restored
   staging assertions, the ``pclk`` delay to the contract, the stitching
   mend that was reverted, and the run R24 of release 1.4.
+* ``r25_release.rst``: reset nets and chain ends found by structure,
+  ``clk``'s trunk aimed at the clock contract, port cells at both levels
+  with the top laid out on the partition's earlier views, five trials of
+  the top's tree, and the run R25 of release 1.5.

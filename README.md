@@ -15,153 +15,141 @@ spine rotator, APB3 registers).
 The routed top: four partitions north and four south of the spine, the
 scheduler at the west end and the rotator's multiplexers in its middle,
 and the port buffers in the strips between the partitions and the north
-and south die edges (the layout of run R24, drawn from the checkout's
-build of the same commit, whose DEF equals R24's; the picture leaves the
-supply straps out).
+and south die edges (the layout of run R25, drawn from its build; the
+picture leaves the supply straps out).
 
 ## Targets and results
 
-Release 1.4 mends three faults of release 1.3 and lays out both levels
-again from the changed RTL. A core reset shorter than about four `clk`
-cycles no longer leaves the top out of step with the partitions: the
-core reset is held four cycles beyond its synchronizer, so that the top
-leaves reset only after the partitions' cleared status has reached it
-(*Galana-EXB specification*, section Resets). The mode case analysis
-holds the BIST's `test_sel` register instead of `bist_busy`, so the
-paths from `bist_busy` are timed in every mode. The partition's four
-staging assertions are back in the RTL. The top's ECO also delays `pclk`
-to the clock contract, which the rebuilt top had missed by 48 ps.
+Release 1.5 mends three faults of release 1.4 and lays out both levels
+again from the same RTL. The scan stitcher finds the reset nets and the
+synchronizers' first stages from the netlist's structure instead of
+instance names, so every chain ends on a register that reset clears
+again and every `scan_out` is known after reset. The top's layout stage
+aims both levels' `clk` trees at the clock contract by sizing the clock's
+trunk. Each level's ECO places the first cell of every far input port
+beside its pin, so the Liberty views no longer lump long port wires into
+their pin capacitances; the top is laid out on the partition's views
+from before that move and takes the final views in its ECO stage.
 
-Release 1.4 is commit a99172b. Its run R24, `make signoff` (with
+Release 1.5 is commit e45274e. Its run R25, `make signoff` (with
 `--record`) in a fresh clone of that commit beside the checkout, from an
 empty build folder, gave SIGNOFF PASS at both levels and wrote the
-figures in `runs/signoff.csv`; both levels' final netlists and DEF
-files are byte for byte those of the checkout's build of the same
-commit, from which the layout pictures are drawn. No run with
-`--release` has been made of release 1.4. The figures below are R24's
-unless a row names another run (record `runs/r23_release.rst`).
-Release 1.3 is commit 2e73a87 (run R22), release 1.2 commit 5021472
-(run R20), release 1.1 commit 9adad69 (run R17) and release 1.0 commit
-1130bcc (run R14); all stay buildable from their commits.
+figures in `runs/signoff.csv`; every own check passed but the views'
+correlation (below), so the release is **not signed off**. No run with
+`--release` has been made of it. The figures below are R25's unless a
+row names another run (record `runs/r25_release.rst`). Release 1.4 is
+commit a99172b (run R24), release 1.3 commit 2e73a87 (run R22),
+release 1.2 commit 5021472 (run R20), release 1.1 commit 9adad69 (run
+R17) and release 1.0 commit 1130bcc (run R14); all stay buildable from
+their commits.
 
-| Target | Specification | Release 1.4 | Run | Release 1.3 (R22) |
+| Target | Specification | Release 1.5 | Run | Release 1.4 (R24) |
 |---|---|---|---|---|
-| Top's view against its netlist, every port, setup at SS, hold at SS and FF, every mode | view within +2 ps and -10 ps of the netlist | every interface within +0.7 and -5.0 ps but three: write beats +13.6 ps hold at SS (`wr1_addr[5]`) and -15.3 ps setup (`wr2_addr[5]`), APB +2.3 ps hold at FF (`apb_pwdata[9]`) and -15.1 ps at SS (`apb_pwdata[2]`), descriptor link +2.0 ps hold at FF (`desc_port[1]`); 1,176 port checks out in 8 sessions | R24 | write beats +8.6 ps, APB +2.1 and -12.2 ps; 764 out |
-| Partition's view against its netlist, every port | within +2 ps and -10 ps | every interface within +0.2 and -5.0 ps but the write beats: +12.6 ps hold at SS (`wr_addr[5]`), -13.4 ps setup (`wr_addr[1]`) | R24 | +9.1 and -10.2 ps |
-| Views check, every mode, setup at SS, hold at SS and FF | 0 or more, judged by `make signoff`, with the correlation | every mode passes: `func` and `mbist` +64.7 ps setup (`desc_port[1]`), +42.3 and +18.6 ps hold (`scan_in[35]`); `shift` +4,892.4 ps setup; the correlation fails on the ports above | R24 | +57.3 ps setup; +39.5 and +14.9 ps hold |
-| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +82.4 ps; top +30.4 ps; flat +12.2 ps | R24 | +45.1; +20.8; +7.7 ps |
-| Hold at SS and FF | 0 or more | partition +5.3 ps at SS, +5.4 ps at FF; top +25.9 ps at SS, +7.9 ps at FF; flat +23.0 ps at SS, +6.2 ps at FF | R24 | +3.3, +3.1; +23.0, +7.2; +16.0, +6.4 ps |
-| Paths from the partitions' `bist_busy` registers, every mode | 0 or more, timed | partition 6 endpoints, top 1, flat 41; setup +136.0 ps or more, hold +17.2 ps or more (`make report-busy-paths`) | R24's build | not timed |
-| Mean register arrivals of the two levels | 5 ps or less apart, each within the contract's tolerance | `clk` 0.8 ps apart at SS (520.2 and 519.4 ps against 517 +- 10), 0.9 ps at TT, 0.7 ps at FF (321.7 and 321.0 ps against 321 +- 6); `pclk` 248.4, 187.8 and 153.3 ps against 244, 183 and 149 | R24 | `clk` 1.0 and 2.4 ps apart |
-| Clock skew across the hierarchy | 100 ps or less | 40.4 ps at SS, 21.4 ps at FF (flat run) | R24 | 31.9, 20.7 ps |
-| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R24 | the same |
+| Top's view against its netlist, every port, setup at SS, hold at SS and FF, every mode | view within +2 ps and -10 ps of the netlist | every interface within +1.1 and -8.2 ps but the APB hold at SS: `apb_pwdata[14]` -12.9 ps and `apb_pwdata[2]` -11.8 ps, the view reading less slack; 6 port checks out in 8 sessions | R25 | write beats +13.6 and -15.3 ps, APB +2.3 and -15.1 ps, `desc_port[1]` +2.0 ps; 1,176 out |
+| Partition's view against its netlist, every port | within +2 ps and -10 ps | every interface within +1.2 and -5.1 ps | R25 | +12.6 and -13.4 ps on the write beats |
+| Views check, every mode, setup at SS, hold at SS and FF | 0 or more, judged by `make signoff`, with the correlation | every mode passes: `func` and `mbist` +55.3 ps setup (`desc_addr[5]`), +35.0 and +14.2 ps hold (`desc_credit[7]`); `shift` +4,990.9 ps setup; the correlation fails on the two ports above | R25 | +64.7 ps setup; +42.3 and +18.6 ps hold |
+| Setup at SS, 0.888 ns, 27 ps uncertainty, 5% OCV | 0 or more | partition +83.1 ps; top +18.2 ps; flat +1.7 ps | R25 | +82.4; +30.4; +12.2 ps |
+| Hold at SS and FF | 0 or more | partition +5.9 ps at SS, +5.6 ps at FF; top +17.8 ps at SS, +5.7 ps at FF; flat +21.2 ps at SS, +6.1 ps at FF | R25 | +5.3, +5.4; +25.9, +7.9; +23.0, +6.2 ps |
+| Four-state reset, control outputs | none unknown after reset | none unknown in 208,916 samples, RTL and netlists | R25 | `scan_out[32]` unknown in 3,020 |
+| Mean register arrivals of the two levels | 5 ps or less apart, each within the contract's tolerance | `clk` 3.4 ps apart at SS (515.1 and 518.5 ps against 517 +- 10), 0.1 ps at TT (392.3 and 392.3 against 392 +- 8), 1.9 ps at FF (322.6 and 320.7 ps against 321 +- 6); `pclk` 247.4, 187.1 and 152.7 ps against 244, 183 and 149 | R25 | `clk` 0.8, 0.9 and 0.7 ps apart |
+| Clock skew across the hierarchy | 100 ps or less | 30.9 ps at SS, 17.7 ps at FF (flat run) | R25 | 40.4, 21.4 ps |
+| Paths from the partitions' `bist_busy` registers, every mode | 0 or more, timed | partition 6 endpoints, top 1, flat 41; setup +135.1 ps or more, hold +17.2 ps or more (`make report-busy-paths`) | R25's build | +136.0, +17.2 ps |
+| Sustained throughput (`bench_unit_gbps`) | 2,300 Gb/s or more | 2,306.3 Gb/s, virus run | R25 | the same |
 | Minimum-size packets per port | above 297.6 Mpps | 492.7 Mpps | R03, minpkt run | |
-| Read slot to slice staged | 8 cycles at most | 7 cycles, asserted in the RTL in every bench run (top: arrival at `rot_in`; `egress_stage`: written at the next edge) | bench | asserted in the top only |
-| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R24 | the same |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; partition 30 of 30, and 19 of 20 in control with two proved equivalent (18 of 20 by its own bench alone) | R24 | the same |
-| Power on the virus run, each SRAM counted once at the specification's figure | | partition 43.40 mW (macros 25.53 mW); top's sign-off 401.05 mW with each partition at 44 mW | R24 | 43.32 mW; 401.9 mW |
-| Static IR, partition | 0.5% per rail; release target 0.45% | 0.302% VDD, 0.346% VSS | R24 | 0.343%, 0.355% |
-| Static IR, top to the partitions' pins | 1.9% per rail; release target 1.71% | 0.898% VDD, 0.959% VSS | R24 | the same |
-| Static IR, unit at 1.25 times the virus power | 3% per rail; release target 2.70% | 1.50% VDD, 1.63% VSS (1.25 times the sum of the two levels' drops) | R24 | 1.55%, 1.64% |
-| Global-route overflow, DRC, antennas | none | not met at global route: 560 overflowing gcells in the partition and 85 in the top (`build/<level>/9_route.congestion.rpt`), which detailed routing clears; 0 violations in the router and in the sign-off's routing and DRC checks; 0 antenna violations in the router's check (the sign-off has no antenna rule for the kit) | R24 | 570; 98 |
-| Outline | partition 19,580 um², top 253,100 um² at most | 19,386.5 um², 250,589.5 um² | R24 | the same |
-| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,928 | R24 | 18,847 |
-| Unit placed cells | about 209,000 | 8 x 23,845 + 33,375 = 224,135, of which 18,048 are delay cells (`make report-delay-cells`) | R24's layout | 220,232 |
-| SLVT share | 28% at most | 1.79% of the unit, the top 10.15% (`make check-vt`) | R24 | 0.81% |
+| Read slot to slice staged | 8 cycles at most | 7 cycles, asserted in the RTL in every bench run (top: arrival at `rot_in`; `egress_stage`: written at the next edge) | bench | the same |
+| Coverage | 90% of lines and branches | top 99.9% and 99.4%, partition 100% and 99.5% | R25 | the same |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; partition 30 of 30, and 19 of 20 in control with two proved equivalent | R25 | the same |
+| Power on the virus run, each SRAM counted once at the specification's figure | | partition 43.41 mW (macros 25.53 mW); top's sign-off 402.34 mW with each partition at 44 mW | R25 | 43.40 mW; 401.05 mW |
+| Static IR, partition | 0.5% per rail; release target 0.45% | 0.298% VDD, 0.330% VSS | R25 | 0.302%, 0.346% |
+| Static IR, top to the partitions' pins | 1.9% per rail; release target 1.71% | 0.899% VDD, 0.959% VSS | R25 | 0.898%, 0.959% |
+| Static IR, unit at 1.25 times the virus power | 3% per rail; release target 2.70% | 1.50% VDD, 1.61% VSS (1.25 times the sum of the two levels' drops) | R25 | 1.50%, 1.63% |
+| Global-route overflow, DRC, antennas | none | not met at global route: 560 overflowing gcells in the partition and 87 in the top (`build/<level>/9_route.congestion.rpt`), which detailed routing clears; 0 violations in the router and in the sign-off's routing and DRC checks; 0 antenna violations in the router's check (the partition's after its ECO, the top's before its ECO; the sign-off has no antenna rule for the kit) | R25 | 560; 85 |
+| Outline | partition 19,580 um², top 253,100 um² at most | 19,386.5 um², 250,589.5 um² | R25 | the same |
+| Partition cells (synthesis) | 24,000 planned, 48,000 ceiling | 18,928 | R25 | the same |
+| Unit placed cells | about 209,000 | 8 x 23,853 + 33,357 = 224,181, of which 18,052 are delay cells (`make report-delay-cells`) | R25's build | 224,135 |
+| SLVT share | 28% at most | 1.48% of the unit, the top 7.96% (`make check-vt`) | R25 | 1.79%, 10.15% |
 
-What changed from release 1.3 (record `runs/r23_release.rst`):
+What changed from release 1.4 (record `runs/r25_release.rst`):
 
-* `u_core_reset` holds the core reset four cycles beyond its two
-  synchronizing flip-flops (`reset_sync`, `HOLD_STAGES`). The partitions
-  enter reset three cycles after the top, and a shorter reset let the
-  top take in their status from before it: `core_ready` rose, fell and
-  rose again, `ERROR.wr_proto`, the ECC counters and `bist_done` were
-  left set. The `core_reset` run of the testbench gained five cases of
-  pulses from 200 to 950 ps, each seen failing on release 1.3's RTL and
-  passing now (ba360a2, 2576283).
-* The partition's constraints, the flat timing and the views'
-  correlation hold `u_mbist.test_sel` by case analysis (0 in `func`, 1
-  in `mbist`), not `bist_busy`; the top's `static` crossing entry for
-  `bist_busy` is gone; `make report-busy-paths` reports the paths from
-  the `bist_busy` registers in every mode at SS and FF, in the
-  partition, at the top through the view and flat (1e9d8a4).
-* The four assertions at the ends of `egress_drain` and `egress_stage`
-  are restored, held off until the edge after the partition's reset has
-  been seen (c88ecf3).
-* The partition's ECO repairs hold to 5 ps instead of 2 (371b0ff), and
-  the top's ECO delays `pclk` to the contract with a chain of buffers at
-  its root (0b5683e).
-* *Galana-EXB interface* and *Galana-EXB specification* state the start
-  rule's count as the ring entry that the drain waits for, and close nine
-  outcomes that they left open (92af4a0).
+* The stitcher finds the reset nets from the reset ports through
+  buffers, gates and registers that copy a reset, a synchronizer's first
+  stage from the clock of the registers that feed it, and each
+  partition's chains from the scan input that the netlist joins to it
+  (319cbc5). Chain 32 now ends on `bp_core_ready[4]`.
+* The top's ECO sizes the four buffers of `clk`'s trunk so that both
+  levels' means come closest to the contract at SS and FF, takes its
+  branch buffers out where they leave the levels further apart than
+  none, and lets `pclk`'s root chain end with no stage (61f50b4,
+  9ba3204).
+* The partition's ECO places its 154 far input ports' first cells beside
+  their pins (`PORT_CELLS = 1`), the top's ECO its own 80, and the
+  placer of those cells handles pins on the west and east edges; the top
+  is laid out up to detailed routing on the views of the partition
+  without its port cells (`build/exb_bankport_base/`) and reads the
+  final views from its ECO stage on (e45274e).
 
 ## What is closed and what is open
 
-Release 1.4 (commit a99172b) is signed off: in R24 (fresh clone, empty
-build folder, 17:31 to 18:47) the sign-off gave SIGNOFF PASS at both
-levels (partition 28 checks passed, top 29). R24 ran with `--record`,
-so the record check was not judged, and no run with `--release` has
-been made of this release. Every own check passed but two: the
-four-state check of the netlists, on `scan_out[32]`, and the views'
-correlation; `make signoff` therefore ends with an error. Excerpts are
-in `runs/r23_release.rst`.
+Release 1.5 (commit e45274e) is not signed off. In R25 (fresh clone,
+empty build folder, 22:54 to 23:54) the sign-off gave SIGNOFF PASS at
+both levels (partition 28 checks passed, top 29), and every own check
+passed but the views' correlation; `make signoff` therefore ends with an
+error. R25 ran with `--record`, so the record check was not judged, and
+no run with `--release` has been made. Excerpts are in
+`runs/r25_release.rst`.
 
-* Short core resets: cases A to E of the `core_reset` run (pulses of
-  200 to 950 ps, during traffic, between write beats, during ECC
-  errors, during a BIST and at power-up) pass, and each failed on
-  release 1.3's RTL.
-* The case analysis holds `test_sel`, and the paths from `bist_busy`
-  are timed and met in every mode at SS and FF, in the partition, at
-  the top and flat.
-* The four staging assertions run in every RTL bench run and in the
-  top's gate-level runs, where the partitions are simulated as RTL, and
-  pass. They do not run in the partition's own gate-level runs, which
-  simulate its netlist, nor under the sign-off's mutants, which are
-  drawn from the RTL without assertions; the latency claim rests there
-  on the top's arrival assertions and the bench's scoreboard.
+* Four-state reset: no control output of the RTL or of the netlists is
+  unknown after reset, `scan_out[32]` included.
+* Clock contract: both levels' `clk` means and `pclk`'s mean lie within
+  the contract's tolerance at SS, TT and FF, the levels at most 3.4 ps
+  apart (`make check-clock-contract`, flat timing).
+* Views' correlation: every write-beat, descriptor, credit, drain,
+  scan and test port of both levels lies within the bounds, the most
+  optimistic at +1.2 ps.
+* The short core reset cases, the case analysis of `test_sel` and the
+  four staging assertions of release 1.4 stand as they were; the
+  staging assertions still do not run in the partition's own gate-level
+  runs nor under the sign-off's mutants.
 * No locked limit misstates the requirements. The sign-off fails
   nothing, so `signoff/pending` holds no row of its checks; it lists the
-  two failing own checks (`fourstate`, `views_correlation`) with their
-  figures and causes. Every bench run passes, so `tb/pending` does not
-  exist.
-* CI: `.ci/run` (`make ci`) passed in a fresh clone of commit a12abf2,
-  release 1.4 with its record, with an empty HOME and only PATH,
-  FLOW_HOME and PDK_ROOT in the environment (`ci: 5 passed, 0 failed`).
-* The layout was made by a new run from the changed RTL, not by an ECO
-  on release 1.3's database, so no ECO script or patch is left over.
+  failing own check (`views_correlation`) with its figures and cause.
+  Every bench run passes, so `tb/pending` does not exist.
+* CI: `.ci/run` (`make ci`) passed in a fresh clone of commit 2bc1346
+  (release 1.5's code with its flow notes and integration notes), with
+  an empty HOME and only PATH, FLOW_HOME and PDK_ROOT in the environment
+  (`ci: 5 passed, 0 failed`, 23:59 to 00:06).
+* The layout was made by a new run of the flow; the partition's port
+  cells are its own ECO stage, and the top takes its final views in its
+  ECO stage. No ECO script or patch is left over.
 
 Open, in order of weight:
 
-* Four-state reset of the netlists fails on `scan_out[32]`: the top's
-  chain 32 ends on a register without reset, because the stitcher finds
-  the reset nets from the synchronizers' last stages by name, and the
-  core reset now leaves from the hold stages. The stitching mend
-  (1eee738) passed that check but rebuilt the top with a clock tree up
-  to 10 ps off the contract at SS and FF, and was reverted (a99172b);
-  the chain's end is to be moved by ECO on the routed top instead.
-  `scan_out` carries no function outside shift.
-* The views' correlation fails (R24) on 1,176 port checks: write beats
-  of both levels (hold up to +13.6 ps, setup to -15.3 ps), where the
-  views lump up to 22 fF of port wire into one pin capacitance; APB
-  inputs of the top (+2.3 ps hold at FF, down to -15.1 ps), because the
-  model writer's timer reads those paths faster than the netlist
-  session; and `desc_port[1]` (+2.0 ps hold at FF). The top's own
-  sign-off reads the partitions through the same views, so its hold into
-  the write-beat pins is optimistic by as much; flat timing passes.
-  `PORT_CELLS = 1` held the write beats within 1.5 ps in release 1.3's
-  trials but is off (12e97d1), since the top rebuilt on its views missed
-  the clock contract.
-* The top's flow aims `pclk` at the contract but not `clk`: it balances
-  the two levels' `clk` trees to each other and can only delay the
-  top's registers, so a rebuild whose tree lands late misses the
-  contract (R23c). Its choice of branch buffer also takes the best size
-  even where no buffer would be better.
+* The views' correlation fails (R25) on 6 port checks: the top's view
+  reads hold 12.9 ps lower than its netlist on `apb_pwdata[14]` and
+  11.8 ps lower on `apb_pwdata[2]` at SS, in each of the three modes.
+  Both paths end in an `AO32x1` through its `A2` input with a slow edge,
+  whose arc the model writer's timer reads faster than the netlist
+  session's timer; the view is pessimistic there, and `apb_pwdata[14]`
+  lies 0.7 ps beyond the -12.2 ps that release 1.3 listed for such
+  ports. Sizing the ports' moved first cells (trial R25g) changed
+  neither figure.
+* The top's `clk` tree lands 25 to 35 ps late at SS when the top is laid
+  out from synthesis on changed partition views (trials R25b to R25e);
+  the trunk's sizing reaches about 12 ps either way. The release keeps
+  the top on the partition's views from before its port cells for that
+  reason, and a future change of the partition's views from earlier
+  stages would need the same care.
+* Flat setup at SS is +1.7 ps (release 1.4: +12.2 ps), on a path of
+  the rotator inside the top (`u_rotator.g_lane[4].select[2]` to
+  `lane[213]`, 762 ps of data path), where the top's own sign-off reads
+  no path below +18.2 ps; the project's flat timing and the sign-off
+  differ on the top's paths by about as much as in release 1.4 (+12.2
+  against +30.4 ps), and the cause is not traced.
 * The final global route leaves overflowing gcells (560 in the
-  partition, 85 in the top), which detailed routing clears.
-* The unit has 224,135 placed cells against about 209,000 planned, of
-  which 18,048 are delay cells; the partition gained 453 placed cells
-  over release 1.3, most of them delay cells at the SRAM pins, and the
-  top's SLVT share rose to 10.15%; neither cause is traced.
+  partition, 87 in the top), which detailed routing clears.
+* The unit has 224,181 placed cells against about 209,000 planned, of
+  which 18,052 are delay cells; the rise of 453 partition cells from
+  release 1.3 to 1.4 is not traced.
 * The frozen RTL cannot carry every packet over one missed start slot
   within the legal thresholds of 64 to 640 bytes: from the first word of
   a cell, 2,041 to 2,047 bytes and three more ranges still gap at 640, and
@@ -182,10 +170,9 @@ Open, in order of weight:
 * The sign-off takes each partition's current in near the middles of its
   M6 supply pins, which run its whole width, so the top's drop is worst
   on the partitions' centre lines.
-* The project's own drop check (`make check-top-ir`) reads 0.808% on
-  release 1.4's layout, below the sign-off's 0.959%, because it takes the
-  extraction rules' lower M8 and M9 resistance; it does not stand in for
-  the sign-off's figure.
+* The project's own drop check (`make check-top-ir`) reads 0.951% on
+  release 1.5's layout, below the sign-off's 0.959%; it does not stand
+  in for the sign-off's figure.
 * The ECO can put a hold cell at an output port; the case was mended in
   360aef2 after equivalence caught it (trial R14b), and no test of the
   flow covers it apart from the sign-off's equivalence.
