@@ -28,6 +28,8 @@ Runs named here:
   them, its ECO on the final views, with its own port cells.
 * R25g: R25f with the top's moved port cells under ``BUFx6f`` sized up
   to it where their output reaches more than 20 um; dropped.
+* R25h: the checkout's build with the two ``AO32x1`` cells at the ends
+  of those APB paths swapped for ``AO32x2``, after R25; dropped.
 * R25: ``make signoff`` with ``--record`` in a fresh clone of commit
   e45274e, from an empty build folder: the run whose figures this
   release gives.
@@ -132,7 +134,10 @@ with a slow edge (73 and 51 ps), the arc that the model writer's timer
 reads faster than the netlist session's (record of release 1.3); release
 1.3 listed such ports from -10.4 to -12.2 ps. R25g sized the moved
 weak buffers up to ``BUFx6f`` (16 cells), which left both differences
-as they were (-12.9 and -11.8 ps), so it was dropped.
+as they were (-12.9 and -11.8 ps), so it was dropped. R25h swapped the
+two ``AO32x1`` cells for ``AO32x2``, which made the differences larger
+(-17.1 and -13.8 ps), so the model writer's error is not that one
+size's; it was dropped too.
 
 Before and after
 ----------------

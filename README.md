@@ -132,7 +132,8 @@ Open, in order of weight:
   session's timer; the view is pessimistic there, and `apb_pwdata[14]`
   lies 0.7 ps beyond the -12.2 ps that release 1.3 listed for such
   ports. Sizing the ports' moved first cells (trial R25g) changed
-  neither figure.
+  neither figure, and `AO32x2` in place of the two `AO32x1` cells
+  (trial R25h) made them larger (-17.1 and -13.8 ps).
 * The top's `clk` tree lands 25 to 35 ps late at SS when the top is laid
   out from synthesis on changed partition views (trials R25b to R25e);
   the trunk's sizing reaches about 12 ps either way. The release keeps
