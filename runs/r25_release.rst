@@ -1,5 +1,5 @@
 R25: scan chains ended by structure, the clock trunk aimed at the contract, port cells at both levels, and release 1.5
-=====================================================================================================================
+======================================================================================================================
 
 Release 1.4 (R24) left three faults: the four-state check of the netlists
 failed on ``scan_out[32]``; the views' correlation failed on 1,176 port
