@@ -30,6 +30,9 @@ Runs named here:
   to it where their output reaches more than 20 um; dropped.
 * R25h: the checkout's build with the two ``AO32x1`` cells at the ends
   of those APB paths swapped for ``AO32x2``, after R25; dropped.
+* R25i: the top's functional SS view written by OpenROAD's own model
+  writer from R25's final DEF and extracted wires, judged by the views'
+  correlation at func SS alone; dropped.
 * R25: ``make signoff`` with ``--record`` in a fresh clone of commit
   e45274e, from an empty build folder: the run whose figures this
   release gives.
@@ -137,7 +140,10 @@ weak buffers up to ``BUFx6f`` (16 cells), which left both differences
 as they were (-12.9 and -11.8 ps), so it was dropped. R25h swapped the
 two ``AO32x1`` cells for ``AO32x2``, which made the differences larger
 (-17.1 and -13.8 ps), so the model writer's error is not that one
-size's; it was dropped too.
+size's; it was dropped too. R25i had OpenROAD's own model writer write
+the top's view instead, since the netlist session's timer is OpenSTA;
+that view put 9,754 port checks outside the bounds at func SS (scan
+inputs up to +31.6 ps), so the views stay with the router's writer.
 
 Before and after
 ----------------

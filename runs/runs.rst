@@ -622,8 +622,8 @@ standard-cell and macro area reported by the placer.
      - 33,357 own
 
 Trial runs of release 1.5 that no release keeps (record ``r25_release.rst``): R25g, the top's moved port cells sized
-up to ``BUFx6f``, and R25h, ``AO32x2`` at the ends of the two APB paths outside the views' correlation, neither of
-which brought those ports within its bounds.
+up to ``BUFx6f``, R25h, ``AO32x2`` at the ends of the two APB paths outside the views' correlation, and R25i, the
+top's view written by OpenROAD's own model writer; none brought those ports within its bounds.
 
 Trial runs of release 1.3 that no release keeps (record ``r21_release.rst``): R21a, sessions on R20's build;
 R21b, the write-beat pins over the bank channels, which moved the partition's tree 14.6 ps and the top's ``pclk``

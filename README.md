@@ -133,7 +133,9 @@ Open, in order of weight:
   lies 0.7 ps beyond the -12.2 ps that release 1.3 listed for such
   ports. Sizing the ports' moved first cells (trial R25g) changed
   neither figure, and `AO32x2` in place of the two `AO32x1` cells
-  (trial R25h) made them larger (-17.1 and -13.8 ps).
+  (trial R25h) made them larger (-17.1 and -13.8 ps); a view written
+  by OpenROAD's own model writer (trial R25i) was far worse (9,754 port
+  checks out at func SS).
 * The top's `clk` tree lands 25 to 35 ps late at SS when the top is laid
   out from synthesis on changed partition views (trials R25b to R25e);
   the trunk's sizing reaches about 12 ps either way. The release keeps
