@@ -598,6 +598,39 @@ standard-cell and macro area reported by the placer.
      - 
      - 
      - 
+   * - R25g trial: the top's moved port cells under BUFx6f sized up to it
+     - e45274e with a change
+     - exb_top
+     - 16 cells sized; apb_pwdata[14] and apb_pwdata[2] still -12.9 and -11.8 ps in the views' correlation; dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R25h trial: AO32x2 for the two AO32x1 cells at the ends of those APB paths
+     - R25 with a change
+     - exb_top
+     - -17.1 and -13.8 ps, worse; dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R25i trial: the top's func SS view written by OpenROAD's own model writer
+     - R25's build
+     - exb_top
+     - 9,754 port checks outside the correlation at func SS (scan inputs up to +31.6 ps); dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - R25 release 1.5, make signoff with --record in a fresh clone
      - e45274e
      - exb_bankport
@@ -620,10 +653,6 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,357 own
-
-Trial runs of release 1.5 that no release keeps (record ``r25_release.rst``): R25g, the top's moved port cells sized
-up to ``BUFx6f``, R25h, ``AO32x2`` at the ends of the two APB paths outside the views' correlation, and R25i, the
-top's view written by OpenROAD's own model writer; none brought those ports within its bounds.
 
 Trial runs of release 1.3 that no release keeps (record ``r21_release.rst``): R21a, sessions on R20's build;
 R21b, the write-beat pins over the bank channels, which moved the partition's tree 14.6 ps and the top's ``pclk``
