@@ -36,8 +36,8 @@ Release 1.5 is commit e45274e. Its run R25, `make signoff` (with
 empty build folder, gave SIGNOFF PASS at both levels and wrote the
 figures in `runs/signoff.csv`; every own check passed but the views'
 correlation (below), so the release is **not signed off**. No run with
-`--release` has been made of it. The figures below are R25's unless a
-row names another run (record `runs/r25_release.rst`). Release 1.4 is
+`--release` has been made of it. The figures below are R25's, from
+commit e45274e, unless a row names another run (record `runs/r25_release.rst`). Release 1.4 is
 commit a99172b (run R24), release 1.3 commit 2e73a87 (run R22),
 release 1.2 commit 5021472 (run R20), release 1.1 commit 9adad69 (run
 R17) and release 1.0 commit 1130bcc (run R14); all stay buildable from
