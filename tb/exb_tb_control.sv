@@ -8,6 +8,8 @@ module exb_tb_control;
   localparam int CELL_B = 225;
   localparam int CELL_C = 226;
   localparam int CELL_D = 227;
+  // the eight cells of the BIST count run, one for each port
+  localparam int COUNT_BASE = 228;
   // outside the pool, the directed cells and the fill cells
   localparam int FAULT_ADDRESS = 239;
 
@@ -571,7 +573,7 @@ module exb_tb_control;
     int falls;
     longint length;
     traffic.same_thresholds(thresholds, THR_RESET);
-    env.watchdog_cycles = 20000;
+    env.watchdog_cycles = 40000;
     env.start_up(thresholds, 1'b0);
     random_traffic(-1, READY_HIGH);
     env.cycles(500);
@@ -610,6 +612,89 @@ module exb_tb_control;
     fakeram_fault::no_rise = 1'b0;
     fakeram_fault::target = "";
     bist_with_result(8'h00, "BIST after the faults are removed");
+
+    // ECC counts of the slices read up to the BIST's start
+    bist_counts();
+  endtask
+
+  // Every credit stands for a slice that bank 7 has read, and every word read is counted; so after a BIST that
+  // starts while bank 7 reads a corrected and an uncorrectable word in each read slot, each ECC counter of bank 7
+  // holds at least one count for each credit that came before core_ready fell, and at most one for each
+  // descriptor taken. The rounds start the BIST at different core cycles, and at least one must end with a credit
+  // in the last cycle before the fall.
+  task automatic bist_counts();
+    int rounds_at_edge = 0;
+    env.log_credits = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      exb_cell slice_cell [PORTS];
+      int serial [PORTS];
+      int credits_before = env.credits_returned.sum();
+      int taken_before;
+      int credits_seen;
+      int taken;
+      int falls = env.falls;
+      longint last_credit = -1;
+      bit [31:0] corr;
+      bit [31:0] uncorr;
+      string what = $sformatf("BIST count round %0d", round);
+
+      // the cells: a packet of 504 bytes each, with errors only in words 56 to 63, bank 7's slice
+      for (int p = 0; p < PORTS; p++) begin
+        slice_cell[p] = one_cell(504);
+        slice_cell[p].flip_data(56 + p % 4, (11 * p + 7 * round) % 64);
+        slice_cell[p].double_error(60 + p % 4);
+        serial[p] = env.queue_cell(COUNT_BASE + p, slice_cell[p]);
+      end
+      env.drain(2000, $sformatf("%s: writes", what));
+      env.write_reg(env.REG_ERROR, 32'hffff);
+      env.write_reg(env.REG_ECC_CORR + 12'h1c, 32'h0);
+      env.write_reg(env.REG_ECC_UNCORR + 12'h1c, 32'h0);
+      env.expect_reg(env.REG_ECC_CORR + 12'h1c, 32'h0, $sformatf("%s: ECC_CORR[7] after the clear", what));
+      credits_before = env.credits_returned.sum();
+      taken_before = env.descs_sampled.sum();
+      for (int p = 0; p < PORTS; p++) env.credit_log[p].delete();
+
+      // every port's queue kept full with descriptors of its cell, so bank 7 reads such a slice in every read slot
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 80; i++) void'(env.queue_desc(p, COUNT_BASE + p, slice_cell[p], serial[p]));
+      end
+      env.cycles(400 + 3 * round);
+      for (int p = 0; p < PORTS; p++) begin
+        if (env.pending[p].size() == 0) env.fail($sformatf("%s: port %0d's descriptor queue ran empty", what, p));
+      end
+      env.write_reg(env.REG_BIST_CTRL, 32'h1);
+      env.cycles(20);
+      if (env.falls != falls + 1) env.fail($sformatf("%s: core_ready did not fall", what));
+      wait_bist_done(4000, what);
+      env.wait_ready(500, what);
+      env.cycles(20);
+
+      credits_seen = env.credits_returned.sum() - credits_before;
+      taken = env.descs_sampled.sum() - taken_before;
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (env.credit_log[p][i]) begin
+          if (env.credit_log[p][i] > last_credit) last_credit = env.credit_log[p][i];
+        end
+      end
+      if (last_credit == env.fall_cycle - 1) rounds_at_edge++;
+      env.read_reg(env.REG_ECC_CORR + 12'h1c, corr);
+      env.read_reg(env.REG_ECC_UNCORR + 12'h1c, uncorr);
+      env.note($sformatf("%s: %0d credits, the last %0d cycles before core_ready fell; %0d descriptors taken; ECC_CORR[7] %0d, ECC_UNCORR[7] %0d",
+                         what, credits_seen, env.fall_cycle - last_credit, taken, corr, uncorr));
+      if (credits_seen < 40) env.fail($sformatf("%s: only %0d credits came back before the BIST", what, credits_seen));
+      if (corr < credits_seen || corr > taken) begin
+        env.fail($sformatf("%s: ECC_CORR[7] reads %0d after %0d credits and %0d descriptors", what, corr, credits_seen, taken));
+      end
+      if (uncorr < credits_seen || uncorr > taken) begin
+        env.fail($sformatf("%s: ECC_UNCORR[7] reads %0d after %0d credits and %0d descriptors", what, uncorr, credits_seen, taken));
+      end
+      for (int b = 0; b < NUM_BANKS - 1; b++) begin
+        env.expect_reg(env.REG_ECC_UNCORR + 12'(4 * b), 32'h0, $sformatf("%s: ECC_UNCORR[%0d]", what, b));
+      end
+      env.expect_reg(env.REG_ERROR, 32'h0, $sformatf("%s: ERROR", what));
+    end
+    env.note($sformatf("%0d of 6 rounds had a credit in the last cycle before core_ready fell", rounds_at_edge));
+    if (rounds_at_edge == 0) env.fail("no round had a credit in the last cycle before core_ready fell");
   endtask
 
   task automatic bist_with_result(input bit [7:0] result, input string what);
