@@ -632,7 +632,9 @@ staging macro in all bank ports at the core clock.
   open packets are lost as after a core reset. Any traffic in flight is
   aborted. ``ERROR`` and the ECC counters keep their values, and a slice
   that the fall of ``core_ready`` cuts sets its bank's bit in
-  ``ERROR.wr_proto``.
+  ``ERROR.wr_proto``. The counters take the words of every slice that the
+  banks read before the fall, also of a slice whose credit the fall
+  cancels.
 * ``STATUS.bist_busy`` is high while the test runs, for about 1,600
   cycles.
 * When it ends, ``bist_done`` is set, ``BIST_RESULT`` and ``bist_fail``

@@ -846,8 +846,11 @@ runs. Its value is pipelined with equal depth to the ``core_ready`` port
 register and to each partition's ``core_ready`` input, and the port and
 the partitions see it in the same cycle. While a partition's registered
 ``core_ready`` is low, its datapath state is cleared: the write assembly,
-the read pipeline's valid bits, the staging pointers and flags, the drain
-state, the payload buffer and the output valid.
+the staging pointers and flags, the drain state, the payload buffer and
+the output valid. The macros take no read then. The read pipeline is
+reset by the core reset alone, so a read that the macros took before the
+fall still passes the check stage and its words reach the ECC counters;
+its beats reach staging that is held cleared, and are dropped.
 
 No port takes a transfer while the logic behind it is in reset:
 

@@ -194,9 +194,11 @@ module exb_bankport
   );
 
   // read pipeline to the rotator
+  // reset by the core reset alone, so that the words of every read that the macros took before core_ready fell
+  // still reach the ECC counts
   bank_ecc u_ecc (
     .clk(clk),
-    .rst_n(clear_n),
+    .rst_n(rst_q_n),
     .scan_en(scan_en),
     .first_bank(port_id_q == '0),
     .read_issued(mem_ce & ~mem_we),
