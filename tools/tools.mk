@@ -9,3 +9,6 @@ SYNTH_RUN := $(SYNTH) tools/synth.tcl
 
 # equivalence of the last layout netlist with the RTL
 EQUIV_RUN := tools/equiv.sh
+
+# settings of the router's timer for the views, sourced before a view is written
+VIEW_TIMING_TCL := tools/view_timing.tcl
