@@ -45,6 +45,7 @@ export LIB_FILES := $(SLOW_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS)
 export CHANNEL WEST_MARGIN EDGE_ROWS CORE_UTILIZATION WIDTH_EXCESS MACRO_HALO TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export BLOCK_NAME BLOCK_LEFS GROUTE_HOLD_REPAIR BLOCK_LATENCY_SS BLOCK_LATENCY_FF PORT_CELLS
+export VIEW_TIMING_TCL
 
 .PHONY: synth floorplan grid scan place stitch cts groute route eco final image abstract early check floorplan-check equiv ci-flow clean signoff
 .DELETE_ON_ERROR:
@@ -151,7 +152,7 @@ MODES := func shift mbist
 VIEW_MODES := $(if $(filter exb_top,$(LEVEL)),$(MODES:%=%_))
 SPEF_MODE := $(if $(VIEW_MODES),func_)
 abstract: $(foreach mode,$(or $(VIEW_MODES),-),$(foreach corner,SS TT FF,$(OUT)/abstract/$(LEVEL)_$(mode:-=)$(corner).lib))
-$(OUT)/abstract/$(LEVEL)_%.lib: $(OUT)/final/$(LEVEL).def flow/abstract.tcl $(SDC_FILE)
+$(OUT)/abstract/$(LEVEL)_%.lib: $(OUT)/final/$(LEVEL).def flow/abstract.tcl $(SDC_FILE) $(VIEW_TIMING_TCL)
 	@mkdir -p $(@D)
 	@echo "abstract of $(LEVEL) $*, log in $(OUT)/abstract/$*.log"
 	@CORNER=$(lastword $(subst _, ,$*)) SIGNOFF_MODE=$(if $(findstring _,$*),$(firstword $(subst _, ,$*)),func) \
@@ -181,7 +182,7 @@ endif
 
 # views of the placed block, which CI gives the top in place of the routed ones
 abstract-placed: $(OUT)/abstract_placed/$(LEVEL)_SS.lib $(OUT)/abstract_placed/$(LEVEL)_TT.lib $(OUT)/abstract_placed/$(LEVEL)_FF.lib
-$(OUT)/abstract_placed/$(LEVEL)_%.lib: $(OUT)/5_place.odb flow/abstract_placed.tcl
+$(OUT)/abstract_placed/$(LEVEL)_%.lib: $(OUT)/5_place.odb flow/abstract_placed.tcl $(VIEW_TIMING_TCL)
 	@mkdir -p $(@D)
 	@CORNER=$* LIB_FILES="$(call corner_libs,$*)" $(PNR) flow/abstract_placed.tcl > $(OUT)/abstract_placed/$*.log 2>&1
 

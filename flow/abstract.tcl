@@ -4,6 +4,10 @@ set ::env(SDC_NO_DRIVER) 1
 set ::clock_tree_built 1
 load_checkpoint final/$design
 set_propagated_clock [all_clocks]
+# the view is timed as the netlist sessions that it stands for time the netlist (VIEW_TIMING_TCL)
+if {[info exists ::env(VIEW_TIMING_TCL)] && $::env(VIEW_TIMING_TCL) ne ""} {
+  source $::env(VIEW_TIMING_TCL)
+}
 
 set name $::env(VIEW_NAME)
 set mode $::env(SIGNOFF_MODE)

@@ -2,6 +2,10 @@ source flow/load.tcl
 set corner $::env(CORNER)
 set ::env(SDC_NO_DRIVER) 1
 load_checkpoint 5_place
+# the view is timed as the netlist sessions that it stands for time the netlist (VIEW_TIMING_TCL)
+if {[info exists ::env(VIEW_TIMING_TCL)] && $::env(VIEW_TIMING_TCL) ne ""} {
+  source $::env(VIEW_TIMING_TCL)
+}
 
 # views of the placed block, for runs that must not wait for routing
 estimate_parasitics -placement
