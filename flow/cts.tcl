@@ -10,7 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # the tree builder balances the SRAMs' clock pins within the registers' own spread, so they stay on the tree
-clock_tree_synthesis -max_skew 10
+set cts_args {-max_skew 10}
+if {$::env(CTS_SINK_CLUSTER) ne ""} {
+  lappend cts_args -sink_clustering_size $::env(CTS_SINK_CLUSTER)
+}
+clock_tree_synthesis {*}$cts_args
 source flow/scan_order.tcl
 
 # port budgets follow the tree

@@ -19,6 +19,9 @@ MAX_ROUTING_LAYER := M6
 # placement
 PLACE_DENSITY := 0.60
 
+# clock tree: sinks in one leaf cluster at most
+CTS_SINK_CLUSTER := 20
+
 # global route: hold is left to the ECO stage on the extracted wires, because the repair on the routed estimate pads
 # hundreds of paths for a few endpoints just short of its margin
 GROUTE_HOLD_REPAIR := 0
