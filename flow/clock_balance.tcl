@@ -377,6 +377,132 @@ proc aim_trunk {clock tables sizes} {
   level_contract_error $clock $tables "trunk aimed"
 }
 
+# the tree builder balances the partitions' clock pins to the top's registers with the buffers of the branches that
+# carry only partitions, small ones where it adds delay, and can leave the partitions' mean late of the contract where
+# the top's registers are not. Those buffers, and the first buffer of each branch beside the partitions that carries
+# only the top's registers, then take, each in turn, the size that leaves both levels' means closest to the contract
+# and to each other at SS and FF together, each gap counted in its corner's tolerance or in the levels' allowed
+# distance, twice over the branches, before the balance below; the sizes that change are legalized and routed again,
+# and the result is measured on the extracted wires
+proc clock_subtree_kinds {net kinds_var} {
+  upvar $kinds_var kinds
+  set block 0
+  set register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set block 1
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lassign [clock_subtree_kinds [$out getNet] kinds] below_block below_register
+          set block [expr {$block || $below_block}]
+          set register [expr {$register || $below_register}]
+        }
+      }
+    } else {
+      set register 1
+    }
+  }
+  dict set kinds [$net getName] [list $block $register]
+  return [list $block $register]
+}
+
+proc block_branch_buffers {clock} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set kinds {}
+  clock_subtree_kinds $root kinds
+  set buffers {}
+  dict for {name kind} $kinds {
+    if {$kind ne {1 0}} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc register_branch_buffers {clock} {
+  set buffers {}
+  dict for {name loads} [register_branches $clock] {
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+
+proc branch_error {clock tables} {
+  set error 0.0
+  foreach corner {ss ff} {
+    lassign [level_means $clock $corner $tables] top blocks
+    set latency [contract_latency $clock $corner]
+    set tolerance [contract_tolerance $clock $corner]
+    set error [expr {max($error, abs($blocks - $latency) / $tolerance, abs($top - $latency) / $tolerance,
+      abs($blocks - $top) / $::clock_contract_levels_apart)}]
+  }
+  return $error
+}
+
+proc aim_branches {clock tables sizes} {
+  set start [branch_error $clock $tables]
+  if {$start <= 0.5} {
+    puts [format "clock balance: both levels within %.2f of the tolerance and of their distance; the branches are kept" $start]
+    return
+  }
+  set buffers [concat [block_branch_buffers $clock] [register_branch_buffers $clock]]
+  set before [dict create]
+  foreach inst $buffers {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  set best $start
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst $buffers {
+      set keep [[$inst getMaster] getName]
+      foreach size $sizes {
+        if {$size eq $keep} {
+          continue
+        }
+        replace_cell $inst $size
+        set error [branch_error $clock $tables]
+        if {$error < $best - 0.01} {
+          set best $error
+          set keep $size
+        }
+      }
+      replace_cell $inst $keep
+    }
+  }
+  set changed {}
+  foreach inst $buffers {
+    set old [dict get $before [$inst getName]]
+    if {[[$inst getMaster] getName] ne $old} {
+      puts "clock balance: branch buffer [$inst getName] $old to [[$inst getMaster] getName]"
+      lappend changed $inst
+    }
+  }
+  puts [format "clock balance: %d of %d branch buffers resized, predicted within %.2f of the tolerance (%.2f before)" \
+    [llength $changed] [llength $buffers] $best $start]
+  if {[llength $changed]} {
+    place_and_route_cells $changed
+    extract_round branches 0 0
+  }
+  report_means $clock $tables "branches aimed"
+}
+
 # pclk clocks only the top's registers, so its tree is delayed to the contract's latency itself: a chain of buffers
 # at its root, as long as leaves its mean register arrival closest to the contract at SS and FF together, each gap
 # counted in its corner's tolerance

@@ -6,15 +6,19 @@ load_checkpoint 9_route
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the top's registers to the partitions' mean register arrival, before the repairs, which then see the final tree
+# both levels' branches aimed at the clock contract and at each other, then the top's registers at the partitions'
+# mean register arrival and both through the trunk at the contract, before the repairs, which then see the final tree
 source flow/clock_balance.tcl
 set latency_tables [dict create ss [block_latency_table $::env(BLOCK_LATENCY_SS) clk] \
   ff [block_latency_table $::env(BLOCK_LATENCY_FF) clk]]
 extract_round balance0 0 0
+source constraints/clock_contract.tcl
+aim_branches clk $latency_tables {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 balance_clock clk $latency_tables {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 2
-source constraints/clock_contract.tcl
 aim_trunk clk $latency_tables {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
