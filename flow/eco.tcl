@@ -231,6 +231,50 @@ proc repair_rounds {design setup_margin hold_margin} {
   extract_round final $setup_margin $hold_margin
 }
 
+# a partition's Liberty view gives each input one pin capacitance, its wire and first cell lumped at their largest,
+# which a weak driver at the top turns into a later edge than the layout has, so the view reads hold better than the
+# netlists (the views' correlation: +2.7 ps on wr3_data[68] behind an HB2xp67, on the checkout's build before this
+# step); so no hold buffer drives a partition input: a buffer goes between them, beside the pin. Returns the new cells
+proc buffer_block_inputs {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set weak 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match HB* [[[$driver getInst] getMaster] getName]]} {
+          set weak 1
+        }
+      }
+      if {!$weak} {
+        continue
+      }
+      incr ::block_input_cells
+      set cell [odb::dbInst_create $block $master "block_input_$::block_input_cells"]
+      set wire [odb::dbNet_create $block "net_block_input_$::block_input_cells"]
+      lassign [$iterm getAvgXY] found x y
+      $iterm disconnect
+      $iterm connect $wire
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $wire
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend added $cell
+    }
+  }
+  puts "eco: [llength $added] partition inputs driven by hold buffers get a $master_name"
+  return $added
+}
+set ::block_input_cells 0
+
 # the first cell behind each input port beside the port's pin. A Liberty view gives a port one lumped capacitance, so a
 # long wire between the pin and the first cell makes the driver outside slower in the view than on the real wire, which
 # reads hold a few ps better than the layout has (the views' correlation). Each such cell is placed at the pin, or at

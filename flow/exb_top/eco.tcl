@@ -31,6 +31,16 @@ global_route -start_incremental
 destroy_wires [place_port_cells 5.0]
 route_again
 
+# no hold buffer drives a partition input, since the partition's view lumps the pin's wire and first cell for its driver
+proc block_inputs_round {label} {
+  set cells [buffer_block_inputs BUFx2_ASAP7_75t_L]
+  if {[llength $cells]} {
+    place_and_route_cells $cells
+    extract_round $label 6 8
+  }
+}
+block_inputs_round block_inputs
+
 # the estimates of the earlier stages put the top's clock latency about 40 ps above the extracted one, so the last
 # setup and hold misses are repaired on the extracted wires; design repair stays off, because over the partitions it
 # buffers some 1,800 nets that no limit asks for, and the margins cover the 4 ps of setup and 6 ps of hold by which
@@ -134,6 +144,7 @@ for {set round 1} {$round <= 4 && [worst_slack -max] < 25} {incr round} {
     break
   }
 }
+block_inputs_round block_inputs_last
 global_connect
 
 save_checkpoint 9_eco
