@@ -10,7 +10,7 @@ specification*. The chip needs only the top's views. The partition's
 views serve flat timing and checks of the whole block.
 
 Every figure below that depends on the layout was measured on the
-layouts of run R25, ``make signoff`` of release 1.5 in a fresh clone of
+layouts of run R26, ``make signoff`` of release 1.6 in a fresh clone of
 its commit, or read from that run's build with the reports named beside
 it; a figure from another run names it, and describes a method rather
 than the delivered layout. ``make
@@ -200,7 +200,7 @@ Clock trees). Both means meet the unit's clock contract (*Galana-EXB
 interface*, section Clock contract), which is the latency at which the
 chip clocks the logic outside the unit.
 
-.. list-table:: Insertion delay (ps), run R25
+.. list-table:: Insertion delay (ps), run R26
    :header-rows: 1
 
    * - Corner
@@ -211,34 +211,34 @@ chip clocks the logic outside the unit.
      - ``pclk``, 183 registers
      - Clock contract, ``clk`` and ``pclk``
    * - SS
-     - 515.1
-     - 518.5
-     - 282.2
-     - 30.9
-     - 247.4
+     - 520.1
+     - 523.9
+     - 287.0
+     - 44.7
+     - 252.4
      - 517 +- 10, 244 +- 10
    * - TT
-     - 392.3
-     - 392.3
-     - 216.6
-     - 18.2
-     - 187.1
+     - 391.3
+     - 395.2
+     - 220.6
+     - 38.3
+     - 189.6
      - 392 +- 8, 183 +- 8
    * - FF
-     - 322.6
-     - 320.7
-     - 179.6
-     - 17.7
-     - 152.7
+     - 318.2
+     - 322.4
+     - 183.0
+     - 35.4
+     - 154.4
      - 321 +- 6, 149 +- 6
 
 The register figures come from flat timing of the whole block
-(``make check-clock-contract``, at each corner, in R25). The partition
+(``make check-clock-contract``, at each corner, in R26). The partition
 clock pins were timed on the top alone, with the partitions' Liberty
-views (``make report-port-paths`` on R25's build; the mean of the eight
-pins, which lie 279.7 to 285.9 ps apart at SS). A Liberty view of a routed level is a
+views (``make report-port-paths`` on R26's build; the mean of the eight
+pins, which lie from 272.9 to 294.7 ps at SS). A Liberty view of a routed level is a
 timing model whose arcs start at its clock pin and so contain its tree
-(the partition's arc from ``clk`` to ``tx_tvalid`` is 395 ps at SS), and
+(the partition's arc from ``clk`` to ``tx_tvalid`` is 385 ps at SS), and
 a chip timer that reads the top's views needs no latency for the block.
 A chip that balances its own tree to the block takes the contract's
 latency behind the ``clk`` pin.
@@ -248,8 +248,8 @@ Port budgets
 
 Budgets are external delays against the clock at one reference register,
 the top's register nearest the mean arrival of the top's registers of
-that clock (the top's registers' mean is 515.1 ps behind the ``clk`` pin
-at SS in run R25, within the clock contract's 517 +- 10 ps, see
+that clock (the top's registers' mean is 520.1 ps behind the ``clk`` pin
+at SS in run R26, within the clock contract's 517 +- 10 ps, see
 `Clocks`_). An input
 budget is the latest arrival at the pin after that edge, and an output
 budget is the time left to the chip from the pin to its capturing
@@ -462,20 +462,20 @@ pads is the chip's.
    * - top, from the bump pins to the partition pins and the spine's cells
      - 1.9% (13.3 mV)
      - 2.375%
-     - 0.899% VDD, 0.959% VSS (sign-off, R25)
+     - 0.898% VDD, 0.959% VSS (sign-off, R26)
    * - partition, from its M6 pins to its cells
      - 0.5% (3.5 mV)
      - 0.625%
-     - 0.298% VDD, 0.330% VSS (sign-off, R25)
+     - 0.319% VDD, 0.309% VSS (sign-off, R26)
    * - block
      - 2.4% (16.8 mV)
      - 3% (21 mV)
-     - 1.197% VDD, 1.289% VSS, which is 1.50% and 1.61% at 1.25 times
+     - 1.217% VDD, 1.268% VSS, which is 1.52% and 1.59% at 1.25 times
 
 The drop analyses hold every VDD bump at 0.7 V and every VSS bump at 0 V.
-At the virus run the block draws 397.6 mW (43.41 mW in each partition,
-24.5 mW of it the SRAMs' at full activity, and 50.3 mW in the top's own
-cells, R25), which is 0.57 A on each rail, or 11.6 mA a bump on average.
+At the virus run the block draws 397.6 mW (43.36 mW in each partition,
+24.5 mW of it the SRAMs' at full activity, and 50.7 mW in the top's own
+cells, R26), which is 0.57 A on each rail, or 11.6 mA a bump on average.
 At 1.25 times that is 0.71 A and 14.5 mA a bump. The top's drop is
 computed with each partition at 44 mW, its power rounded up.
 The constraints time the block with the libraries' own voltages (0.63 V
@@ -559,7 +559,7 @@ test enables, which keep the gated clocks running in shift.
 ``scan_mode`` is buffered to the partitions' pins but drives no logic at
 either level, and only the constraints hold it. The chains were shifted end to end in the netlists with
 ``rst_n`` and ``presetn`` high and both clocks on one 100 MHz waveform
-(``make check-scan-flush``, R25). No capture mode is constrained or
+(``make check-scan-flush``, R26). No capture mode is constrained or
 checked.
 
 The macros are tested by the memory BIST through ``BIST_CTRL`` and
@@ -607,7 +607,9 @@ Liberty views are functional only and named by corner alone
 (``exb_bankport_SS.lib``), as the top reads them.
 
 The ``mbist`` and ``shift`` views equal the functional ones in all 9,762
-arcs at every corner, within 0.01 (run R25, compared arc by arc by
+arcs at every corner, within 0.01, but for ``clk``'s minimum pulse
+width in the ``shift`` view at SS, two of whose entries lie 0.01 ps
+from the functional view's (run R26, compared arc by arc by
 ``make views-check``). The
 scan-in setup and hold arcs and the scan-out clock-to-output arcs stand
 in every mode's view, since the views' arcs do not follow the case
@@ -615,9 +617,9 @@ analysis of ``scan_en``; a chip times them at 100 MHz with the ``shift``
 view and the ``shift`` constraints. ``make views-check`` reads each
 mode's view in a chip of the top alone with the outside logic clocked at
 the clock contract's latency (``constraints/exb_chip.sdc``), and fails on
-any negative setup slack at SS or hold slack at SS or FF: in run R25
-the worst were +55.3 ps of setup at SS (``desc_addr[5]``) and +35.0 ps
-of hold at SS and +14.2 ps at FF (``desc_credit[7]``), in ``func`` and
+any negative setup slack at SS or hold slack at SS or FF: in run R26
+the worst were +49.4 ps of setup at SS (``tx3_tready``) and +43.4 ps
+of hold at SS and +7.2 ps at FF (``desc_credit[0]``), in ``func`` and
 ``mbist``. The kit's extraction
 rules have one corner, so the three SPEF files of a level give equal net
 capacitances. The
@@ -691,25 +693,25 @@ The top runs in ``func``, ``shift`` and ``mbist`` and the partition in
 slack than the netlist and at most 10 ps less (setup judged at SS, hold
 at SS and FF). The worst port of each interface is written to
 ``build/views/correlation/table.txt``; the records
-``runs/r21_release.rst`` and ``runs/r25_release.rst`` describe it.
+``runs/r21_release.rst``, ``runs/r25_release.rst`` and
+``runs/r26_release.rst`` describe it.
 
 Each level's layout stage places the first cell of every input port
 that lies more than 5 um from its pin beside the pin, since the view
-lumps the wire between them into the pin's capacitance (*Layout flow*,
-section Views). In run R25 every interface of both levels lies within
-the bounds in every mode, the most optimistic port at +1.2 ps (the
-partition's ``wr_data[93]`` hold at FF) and the top's write beats within
-+1.1 and -1.3 ps, but for two APB inputs of the top:
-``apb_pwdata[14]`` and ``apb_pwdata[2]`` read hold 12.9 and 11.8 ps
-worse in the view than in the netlist at SS (8.2 ps at FF, within the
-bound). Both paths end in an ``AO32x1`` through its ``A2`` input with a
-slow edge (73 and 51 ps), a cell whose falling arc from ``A2`` the model
-writer's timer read at 19.8 ps where the netlist session's read
-39.0 ps, at equal transition (43.8 ps) and load (0.82 fF), on a trial
-layout of the partition (run R21b). This errs on the safe side.
+lumps the wire between them into the pin's capacitance, and the top
+drives no partition input from a hold buffer, whose weak edge would
+make that lumping count (*Layout flow*, section Correlation). The
+router's timer times the inputs of a gate that carry one signal as
+switching together, which OpenSTA does not; the views are written with
+that setting off, so that they are timed as the netlist sessions and the
+sign-off time the netlists. In run R26
+every interface of both levels lies within the bounds in every mode,
+the most optimistic port at +1.1 ps (the top's ``wr2_data[68]`` hold at
+SS) and the most pessimistic at -1.6 ps (the top's ``scan_out[21]``
+setup at SS); the APB inputs lie within +0.2 and -0.2 ps of hold.
 
 A chip that integrates the unit therefore needs no extra hold margin on
-any port beyond 1.2 ps: every port's view is within 2 ps of the layout
+any port beyond 1.1 ps: every port's view is within 2 ps of the layout
 or reads less slack. The top's own sign-off reads the partitions through
 the same views, and flat timing, which reads the netlists, passes hold
 at SS and FF.
@@ -723,8 +725,5 @@ Open items
   and FF.
 * The Liberty views' clock-to-output arcs carry no derates, so the chip
   constraints derate them (``constraints/exb_chip.sdc``).
-* Ports outside the views' correlation bounds: ``apb_pwdata[14]`` and
-  ``apb_pwdata[2]`` of the top, whose views read hold up to 12.9 ps less
-  than the netlist at SS (see `Correlation with the netlists`_).
 * No scan capture mode is defined, so nothing beyond shift has been
   checked for test.
