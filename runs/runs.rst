@@ -653,6 +653,105 @@ standard-cell and macro area reported by the placer.
      - 0 (sign-off)
      - 250,590 die
      - 33,357 own
+   * - R26a trial: views written with joint inputs off
+     - R25's layouts
+     - both
+     - the top's func SS view: APB hold within +0.2 / -0.4 ps (R25: -12.9), APB setup within -0.8 ps; the partition's SS view: every port within +0.7 / -1.1 ps, tx_tready -0.0 ps (R25: -5.1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R26b trial: the check stage on the core reset, views with joint inputs off
+     - 2b67b47
+     - both
+     - checkout's build; partition tree 402 leaf buffers, 248.2 ps behind its clock pin at SS; top as routed 562.9 / 573.7 ps at SS, 580.9 / 576.3 ps after balance and trunk: contract missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R26c trial: at most 20 sinks a leaf cluster in the partition
+     - 2b67b47 with a change
+     - both
+     - partition 229.7 ps behind its pin; top as routed 539.3 / 545.4 ps, 533.6 / 539.4 ps after the trunk: contract missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R26d trial: the same cap in the top
+     - ce4f4f9
+     - exb_top
+     - as routed 517.5 / 532.6 ps at SS, 317.0 / 328.5 ps at FF; after balance and trunk 532.5 / 532.4 ps: contract missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R26e trial: the ECO aims the branches that carry only partitions
+     - ce4f4f9 with a change
+     - exb_top
+     - 6 buffers sized; 518.4 / 523.7 ps at SS, 5.3 ps apart against 5: contract missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R26f trial: the aim also sizes the top-only branches' first buffers
+     - 90bd5a5
+     - both
+     - checkout's build; flat clk 520.1 / 523.9, 391.3 / 395.2, 318.2 / 322.4 ps: contract met; correlation 6 port checks out (wr3_data[68], wr7_data[68] +2.7 ps hold); sign-off failed only the record check, and at the top the levels check on the partition's report
+     - +6.0
+     - 0
+     - +7.4
+     - 
+     - 
+     - 
+     - 
+   * - R26g trial: a buffer between each hold buffer and the partition input it drives
+     - b586faf
+     - exb_top
+     - R26f's routed top in a folder of its own; 223 buffers; correlation every port within +1.1 / -1.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R26 release 1.6, make signoff with --record in a fresh clone
+     - a71da81
+     - exb_bankport
+     - RTL to GDS, whole sign-off, SIGNOFF PASS (0.319% and 0.309%, 43.36 mW)
+     - +65.0
+     - 0
+     - +3.3
+     - 625 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 4,222.3 cells
+     - 23,866
+   * - R26 release 1.6, make signoff with --record in a fresh clone
+     - a71da81
+     - exb_top
+     - RTL to GDS, whole sign-off, SIGNOFF PASS (0.898% and 0.959%, 402.74 mW); every own check passed
+     - +6.0
+     - 0
+     - +7.4
+     - 1,310 gcells at global route, cleared in detailed routing
+     - 0 (sign-off)
+     - 250,590 die
+     - 34,279 own
 
 Trial runs of release 1.3 that no release keeps (record ``r21_release.rst``): R21a, sessions on R20's build;
 R21b, the write-beat pins over the bank channels, which moved the partition's tree 14.6 ps and the top's ``pclk``
@@ -665,7 +764,7 @@ R21 is the first row to give them.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` on a whole
 run, and the sign-off's record check holds later runs to it. It holds
-R25's figures for both levels.
+R26's figures for both levels.
 
 Records
 -------
@@ -718,3 +817,8 @@ Records
   ``clk``'s trunk aimed at the clock contract, port cells at both levels
   with the top laid out on the partition's earlier views, five trials of
   the top's tree, and the run R25 of release 1.5.
+* ``r26_release.rst``: the ECC counts lost at a BIST's start and the
+  test that finds them, the views written with joint inputs off, a
+  buffer at every partition input behind a hold buffer, the clock trees'
+  leaf clusters and the branches' aim at the clock contract, and the
+  run R26 of release 1.6.
