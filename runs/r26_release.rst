@@ -65,7 +65,13 @@ lost one count each. With ``u_ecc`` reset by the core reset alone
 above the credits: those are slices that bank 7 read after the last
 credit, whose credits the fall of ``core_ready`` cancels and whose words
 the counters take, as *Galana-EXB interface*, section Errors, asks.
-Both levels' bench, coverage and mutants passed in the checkout.
+Both levels' bench, coverage and mutants passed in the checkout. The
+guard that some round ends with a credit in the last cycle before the
+fall was seen to fail on a copy of the bench outside the tree with one
+round of 406 cycles, whose last credit came two cycles before the fall
+(Poppy)::
+
+    BENCH FAIL at 14403.217 ns, cycle 16219: no round had a credit in the last cycle before core_ready fell
 
 The views' correlation
 ----------------------
