@@ -69,7 +69,7 @@ Both levels' bench, coverage and mutants passed in the checkout. The
 guard that some round ends with a credit in the last cycle before the
 fall was seen to fail on a copy of the bench outside the tree with one
 round of 406 cycles, whose last credit came two cycles before the fall
-(Poppy)::
+(the simulator)::
 
     BENCH FAIL at 14403.217 ns, cycle 16219: no round had a credit in the last cycle before core_ready fell
 
@@ -81,7 +81,7 @@ read the ``AO32x1`` at the end of ``apb_pwdata[14]``'s path at 22.8 ps
 from ``A2`` where OpenSTA read 35.9 ps; every other stage of the path
 agreed within 0.2 ps. The cell's ``A2`` and ``A3`` share one net, and
 the router times inputs that carry one signal as switching together
-(``set_joint_inputs``, on by default), which speeds a slow edge through
+(on by default; the setting is named in ``tools/``), which speeds a slow edge through
 such a gate; OpenSTA, the netlist sessions' timer and the sign-off's,
 times each input alone. Synthesis gives such gates often: 2,537
 ``AO32x1`` with ``A2`` and ``A3`` on one net in R25's top and 1,415 in
