@@ -1,5 +1,5 @@
 R26: ECC counts across a BIST start, views timed as their netlists, the clock's branches aimed at the contract, and release 1.6
-==============================================================================================================================
+===============================================================================================================================
 
 Release 1.5 (R25) left two faults: a BIST lost the ECC counts of the
 slices that bank 7 had read in the last cycles before ``core_ready``
