@@ -119,10 +119,11 @@ not judged, and no run with `--release` has been made. Excerpts are in
 * No locked limit misstates the requirements. Nothing fails, so
   `signoff/pending` is empty; every bench run passes, so `tb/pending`
   does not exist.
-* CI: `.ci/run` (`make ci`) passed in a fresh clone of commit 1cf65a8
-  (release 1.6's code with its flow notes and integration notes), with
-  an empty HOME and only PATH, FLOW_HOME and PDK_ROOT in the environment
-  (`ci: 5 passed, 0 failed`, 07:00 to 07:10).
+* CI: `.ci/run` (`make ci`) passed in fresh clones of commit 1cf65a8
+  (release 1.6's code with its flow notes and integration notes, 07:00
+  to 07:10) and of commit 3189a7f (with the README and record, 07:21 to
+  07:30), each with an empty HOME and only PATH, FLOW_HOME and PDK_ROOT
+  in the environment (`ci: 5 passed, 0 failed`).
 * The layout was made by a new run of the flow from the RTL; every
   change of it is a stage of the flow. No ECO script or patch is left
   over.
